@@ -1,0 +1,182 @@
+Itchen-PDEC interface
+=====================
+
+Itchen-PDEC has four groups of ports, one on each side of the block. The
+decoder's streams are on ``core_clk`` and the register file is on ``hclk``.
+Every output is driven from a register. ``llr_ready``, ``desc_ready`` and
+``out_valid`` are the AND of their register and the registered core reset
+state, so they are low in every cycle in which the core is in reset.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Clock
+     - Description
+   * - ``llr_valid``
+     - in
+     - 1
+     - core_clk
+     - an LLR beat is offered
+   * - ``llr_ready``
+     - out
+     - 1
+     - core_clk
+     - the beat is taken when both are high at a rising edge
+   * - ``llr_data``
+     - in
+     - 96
+     - core_clk
+     - 16 LLRs, LLR i in bits 6i+5:6i, 6-bit two's complement
+   * - ``llr_last``
+     - in
+     - 1
+     - core_clk
+     - last beat of a frame
+   * - ``desc_valid``, ``desc_ready``
+     - in, out
+     - 1, 1
+     - core_clk
+     - descriptor handshake; ``desc_ready`` is low while decoding is disabled
+   * - ``desc_data``
+     - in
+     - 32
+     - core_clk
+     - frame descriptor
+   * - ``core_rst_sync_n``
+     - out
+     - 1
+     - core_clk
+     - the core reset as the core sees it (low while in reset)
+   * - ``out_valid``, ``out_ready``
+     - out, in
+     - 1, 1
+     - core_clk
+     - output handshake; ``out_ready`` loads the output register directly
+   * - ``out_data``
+     - out
+     - 64
+     - core_clk
+     - decided bits of one sub-code
+   * - ``out_first``, ``out_last``
+     - out
+     - 1, 1
+     - core_clk
+     - first and last beat of a frame
+   * - ``out_tag``
+     - out
+     - 8
+     - core_clk
+     - the frame's tag, on every beat
+   * - ``out_crc_ok``, ``out_metric``
+     - out
+     - 1, 16
+     - core_clk
+     - frame status, on the last beat (0 on the others)
+   * - ``hsel``, ``haddr``, ``htrans``, ``hwrite``, ``hsize``, ``hwdata``,
+       ``hready``
+     - in
+     - 1, 12, 2, 1, 3, 32, 1
+     - hclk
+     - AHB-Lite slave inputs
+   * - ``hrdata``, ``hreadyout``, ``hresp``
+     - out
+     - 32, 1, 1
+     - hclk
+     - AHB-Lite slave outputs
+   * - ``irq``
+     - out
+     - 1
+     - hclk
+     - high while any enabled event is pending
+   * - ``hresetn``
+     - in
+     - 1
+     - hclk
+     - fabric reset, active low, released on an hclk edge
+   * - ``core_clk``, ``core_rst_n``, ``hclk``
+     - in
+     - 1
+     - 
+     - clocks and the core reset (active low, asynchronous assertion)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1, 1
+     - 
+     - test controls, 0 in functional mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 10, 10
+     - 
+     - scan chains 0 to 7 on core_clk, 8 and 9 on hclk
+
+Registers
+---------
+
+Every register is 32 bits wide and takes only word accesses (``hsize`` = 2,
+``haddr[1:0]`` = 0). Every write has one wait state.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields
+   * - 0x000
+     - CTRL
+     - RW
+     - bit 0 ENABLE (reset 0)
+   * - 0x004
+     - STATUS
+     - RO
+     - bit 0 CORE_READY (core out of reset), bit 1 IDLE (idle confirmed by a
+       round trip since the last CTRL write)
+   * - 0x008
+     - IRQ_PENDING
+     - RW1C
+     - bit 0 FRAME_DONE, bit 1 CRC_FAIL, bit 2 DESC_ERROR (reset 0)
+   * - 0x00C
+     - IRQ_ENABLE
+     - RW
+     - the same bits (reset 0)
+   * - 0x010
+     - UMAX
+     - RO
+     - bits 9:0 U_max
+   * - 0x014
+     - PROFILE_COUNT
+     - RO
+     - bits 9:0 unfrozen count of profile 0, bits 25:16 of profile 1, over
+       its loaded words
+   * - 0x018
+     - MASK_LOADED
+     - RO
+     - bits 15:0 loaded flags of profile 0's words, bits 31:16 of profile 1's
+   * - 0x100 + 4w
+     - MASK0[w], w = 0 to 15
+     - RW
+     - bit j = 1: position 32w + j of profile 0 is frozen. Not reset
+   * - 0x180 + 4w
+     - MASK1[w], w = 0 to 15
+     - RW
+     - profile 1, as MASK0
+
+An unloaded mask word reads 0.
+
+Error responses
+~~~~~~~~~~~~~~~
+
+The slave gives the two-cycle ERROR response, and changes nothing, for:
+
+- an address that is not listed, or a misaligned address;
+- ``hsize`` other than 2;
+- a write to STATUS, UMAX, PROFILE_COUNT or MASK_LOADED;
+- a mask write while ENABLE is 1 or IDLE is 0;
+- a CTRL write that sets ENABLE while either profile counts more than U_max
+  unfrozen positions.

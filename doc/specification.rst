@@ -1,0 +1,588 @@
+Itchen-PDEC specification
+=========================
+
+Itchen-PDEC is a list successive-cancellation (SCL) polar decoder for codewords
+of 128, 256 and 512 bits. A codeword is cut into 64-bit sub-codes, and each
+sub-code closes with a 6-bit CRC that prunes the list. The decoder keeps eight
+paths (L = 8) with ``PES_PER_PATH`` min-sum processing elements each. Channel
+LLRs are 6 bits and internal LLRs 8 bits. The block is hardened flat in ASAP7
+at 800 MHz with ten SRAM macros, and its planned size is about 50,000 placed
+standard cells. The first stage follows "Design of Low Area List Successive
+Cancellation Decoder for Polar Codes" (Piao and Chung, ISOCC 2015), Section II:
+the channel-level f is computed once for all paths, and both g cases are
+precomputed so that each path only selects.
+
+This document is the plan that the RTL, the reference model, the testbench and
+the flow are built from. Ports and registers are specified in the interface
+description, and what the SoC must provide in the integration notes.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Contents
+   * - Input stage
+     - ``pdec_input``
+     - descriptor queue, input skid buffer, channel buffer (64x256, two frame
+       slots), first-stage f for all paths, both g cases (g0 = b + a,
+       g1 = b - a)
+   * - PE array
+     - ``pdec_path`` (8), ``pdec_pe`` (``PES_PER_PATH`` per path),
+       ``pdec_llr_xbar``, ``pdec_sched``
+     - one LLR bank (64x64) per path, the lazy-copy pointer table and read
+       crossbar, the register-held LLRs of levels 2 and 1, the decode sequencer
+   * - Partial sums
+     - ``pdec_psum``
+     - 127 bits per path (64 decisions and 63 partial sums of the active
+       sub-code), the 8x8 copy crossbar, g-select bits, upper-level sum
+       pointers
+   * - Metrics
+     - ``pdec_metric``
+     - path metrics, 16-to-8 survivor selection in two cycles, CRC-6 per
+       sub-code, pruning
+   * - Traceback
+     - ``pdec_traceback``
+     - commit memory (128x64), parent pointers, east output stream
+   * - Registers
+     - ``pdec_regs``
+     - AHB-Lite slave on ``hclk``, two frozen-bit mask profiles, control,
+       status, interrupt, clock-domain crossings
+
+Every macro and special cell sits behind a wrapper: ``pdec_ram_1r1w_64x64``
+(``fakeregfile_64x64``), ``pdec_ram_1r1w_128x64`` (``fakeregfile_128x64``),
+``pdec_ram_1p_64x256`` (``fakeram7_64x256``), ``pdec_clock_gate`` (ASAP7 ICG
+with test enable), ``pdec_sync`` (two-flop synchronizer) and
+``pdec_reset_sync``.
+
+Decoding
+--------
+
+Code structure
+~~~~~~~~~~~~~~
+
+A codeword of N = 2^n bits (n = 7, 8 or 9) is decoded as a binary tree. A node
+at level k holds 2^k LLRs. The root is at level n and holds the channel LLRs,
+and the leaves are at level 0. Leaf i (0 to N-1) decides bit u_i. Leaves are
+decided in index order, which is the usual successive-cancellation order: at
+each node the left child (f) is decoded fully before the right child (g).
+
+The level-6 nodes are the sub-codes. Sub-code s covers leaves 64s to 64s+63,
+so a frame has S = N/64 sub-codes (2, 4 or 8).
+
+A frame's frozen-bit mask is the first N bits of its profile. Mask bit i = 1
+means that u_i is frozen (always 0). The unfrozen positions of a sub-code are
+counted as U_s, and the frame's total as U.
+
+LLR arithmetic
+~~~~~~~~~~~~~~
+
+Channel LLRs are 6-bit two's complement (-32 to 31). Internal LLRs are 8-bit
+two's complement held in the range -127 to 127, so that the magnitude always
+fits in 7 bits. A positive LLR favours bit 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Operation
+     - Result
+   * - f(a, b)
+     - magnitude min(|a|, |b|), negative when exactly one of a and b is
+       negative (a zero magnitude gives 0)
+   * - g(a, b, u)
+     - b + a when u = 0, b - a when u = 1, saturated to -127..127
+   * - hard decision HD(L)
+     - 1 when L < 0, else 0
+
+For a node with LLRs L[0..2^k-1], the left child gets f(L[i], L[i+2^(k-1)]) and
+the right child g(L[i], L[i+2^(k-1)], x[i]), where x is the partial sum (the
+polar encoding) of the left child's decided bits. At the channel level the
+input stage computes g0 = b + a and g1 = b - a from 6-bit operands, which never
+saturate, and each path takes g0 or g1 by its own x[i].
+
+Path metrics and the list
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each of the eight slots holds a path with a 16-bit unsigned metric and an
+active flag. A frame starts with slot 0 active at metric 0 and the other
+slots inactive. The metric is the min-sum penalty: deciding u against the hard
+decision of the leaf LLR L adds |L|. Lower is better. The largest possible
+metric is 512 x 127 = 65,024, so the metric never overflows.
+
+At a frozen leaf every active path decides 0 and adds |L| when L < 0. The
+slots do not move.
+
+At an unfrozen leaf every active slot k gives two candidates, c = 2k + u for
+u = 0 and 1, with metric M_k + (u != HD(L_k) ? |L_k| : 0). The candidates are
+ranked by metric, and equal metrics by the lower candidate index c. Inactive
+slots give no candidates. The candidate of rank r (0 is best) becomes the new
+slot r, for r below 8 and below the number of candidates. The new slot takes
+its parent's whole state (LLRs, partial sums, decisions, pointers, CRC
+register, metric) through the copy crossbar, adds its decision and takes the
+candidate metric. Slots beyond the number of candidates become inactive.
+
+CRC per sub-code
+~~~~~~~~~~~~~~~~
+
+A sub-code with U_s >= 7 carries a CRC-6 with generator x^6 + x^5 + 1. Its last
+six unfrozen positions hold the CRC of its other U_s - 6 unfrozen bits, taken
+in decoding order, starting from zero, most significant CRC bit first. Each
+slot keeps a 6-bit register that is cleared at the start of every sub-code and
+shifts in every unfrozen decision of the sub-code::
+
+    feedback = crc[5] ^ u
+    crc      = {crc[4:0], 1'b0} ^ (feedback ? 6'b100001 : 6'b000000)
+
+The encoder uses the same register over the message bits and then appends
+crc[5] down to crc[0]. A path passes when its register is zero after the
+sub-code's last leaf.
+
+After the last leaf of a sub-code with a CRC, every active path that fails is
+made inactive (pruned). If no active path passes, only the active path with
+the lowest metric (ties to the lower slot) stays active, and the frame is
+marked as failed. A sub-code with U_s < 7 carries no CRC, and no path is
+pruned at its end.
+
+Commit and output
+~~~~~~~~~~~~~~~~~
+
+At the end of each sub-code the 64 decisions of each active slot are written
+to the commit memory, together with the slot's parent: the slot that its path
+occupied at the end of the previous sub-code. After the last sub-code the
+output path is the active slot with the lowest metric (ties to the lower slot).
+Traceback follows the parent pointers back from it and sends one 64-bit beat
+per sub-code, sub-code 0 first. Bit j of beat s is u_(64s+j), so frozen
+positions read 0. ``out_crc_ok`` is 1 when no sub-code of the frame had all
+its paths fail, and ``out_metric`` is the output path's metric. Both are given
+on the last beat and are 0 on the others.
+
+Frame descriptor and LLR stream
+-------------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``desc_data`` bits
+     - Field
+     - Values
+   * - 7:0
+     - TAG
+     - returned on ``out_tag``
+   * - 9:8
+     - SIZE
+     - 0: N = 128, 1: N = 256, 2: N = 512, 3: unsupported
+   * - 10
+     - PROFILE
+     - mask profile 0 or 1
+   * - 31:11
+     - reserved
+     - must be 0
+
+A frame is N/16 LLR beats. Beat b carries channel LLRs 16b to 16b+15, LLR i of
+the beat in ``llr_data[6i+5:6i]``, and the last beat of a frame has
+``llr_last`` = 1. Descriptors and frames pair in order of arrival.
+
+A frame is reported and not decoded when its descriptor has SIZE = 3 or a
+nonzero reserved bit, when its profile is not fully loaded for its size (mask
+words 0 to N/32-1), or when ``llr_last`` does not arrive exactly on beat N/16.
+Its beats are consumed up to and including the next ``llr_last`` (for SIZE = 3
+that is the frame's own end). A reported frame gives one east beat with
+``out_first`` = ``out_last`` = 1, ``out_data`` = 0, ``out_crc_ok`` = 0 and
+``out_metric`` = 0xFFFF, in its place in the output order, and raises the
+descriptor-error event.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Macro
+     - Instances
+     - Use
+   * - ``pdec_ram_1r1w_64x64``
+     - ``fakeregfile_64x64``
+     - 8
+     - LLR bank of path k: levels 8 to 3, eight LLRs a word in pair layout
+   * - ``pdec_ram_1r1w_128x64``
+     - ``fakeregfile_128x64``
+     - 1
+     - commit memory: decisions at 8s + k, upper-level partial sums at 64 and
+       above
+   * - ``pdec_ram_1p_64x256``
+     - ``fakeram7_64x256``
+     - 1
+     - channel buffer: two frame slots of 32 words, one input beat in bits
+       95:0 of a word
+
+LLR banks
+~~~~~~~~~
+
+Level k (3 to 8) of a path occupies words 2^(k-3) - 1 to 2^(k-2) - 2 of its
+bank, so level 3 is word 0 and level 8 is words 31 to 62. Word 63 is unused.
+The layout pairs the two operands of each f or g: with H = 2^(k-2), word w of
+level k holds LLRs 4w+j in bits 8j+7:8j and LLRs H+4w+j in bits 32+8j+7:32+8j,
+for j = 0 to 3. One word read therefore feeds four PEs.
+
+Each path writes only its own bank. A pointer per path and level names the
+bank that holds that level for the path. When a path writes a level, the
+pointer names its own bank. A new slot copies its parent's pointers, so a
+clone reads its parent's bank until it writes the level itself. All paths walk
+the tree in lockstep, so all banks are read at the same address in a cycle.
+A bank's read clock is never gated while a frame is being decoded, because a
+live clone may read the bank of a pruned parent.
+
+Commit memory
+~~~~~~~~~~~~~
+
+Word 8s + k holds the decisions of slot k in sub-code s (bit j = u_(64s+j)).
+Word 64 + 8k + s holds the partial sum x_s of slot k's sub-code s, that is the
+polar encoding of its 64 decisions. A slot writes only its own words. A
+pointer per slot and sub-code names the slot whose x word belongs to the path,
+and a new slot copies its parent's pointers. The x words are read for the
+level-8 g of N = 512 (x_4m of the left level-7 node) and for the root g of
+N = 256 (x_0) and N = 512 (x_0, x_1 and x_2). The sub-code just finished is
+still in the partial-sum registers, so the 256-bit sum of the root g is built
+from three stored words a slot and the registers. The parent pointers are
+registers in the traceback unit.
+
+Channel buffer
+~~~~~~~~~~~~~~
+
+Frame slot f (0 or 1) uses words 32f to 32f+31, beat b at word 32f+b. The
+buffer is single-port. A decoder read always has priority, and an input write
+waits in the skid buffer, whose space drives ``llr_ready``. The decoder reads
+the buffer only during the two root steps of a frame.
+
+Schedule and cycle budget
+-------------------------
+
+Steps
+~~~~~
+
+The sequencer walks the tree and issues one step at a time. A step computes
+all f or all g results of one node.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - Where
+   * - root f or g (level n to n-1)
+     - N/16
+     - input stage, eight results a cycle into the banks
+   * - level k to k-1, 3 <= k <= n-1
+     - max(1, 2^(k-1) / P)
+     - bank read, crossbar, PE, bank write (or the level-2 registers)
+   * - level 2 to 1, level 1 to 0
+     - 1
+     - per-path registers; the level-0 result is the leaf LLR
+   * - unfrozen leaf
+     - 2 more
+     - survivor selection
+   * - bank-level g directly after an unfrozen leaf
+     - 1 more
+     - crossbar cycle for the new pointers
+   * - end of a sub-code
+     - 1
+     - CRC check, pruning and the start of commit
+
+With P = ``PES_PER_PATH`` = 4, levels 8 to 3 cost 128 cycles each at N = 512,
+the root level 64 and levels 2 and 1 together 768, so the tree costs 1,600
+cycles.
+
+The bank pipeline has four stages (bank read, crossbar select, PE, bank
+write). A step whose operands are still in flight takes them from the PE output
+registers, which hold the last two results, so consecutive steps follow each
+other without bubbles.
+
+Cycle formula
+~~~~~~~~~~~~~
+
+A frame's decode time runs from the sequencer's first channel-buffer read to
+the cycle after its last sub-code end, when the next frame may start::
+
+    C(N, mask) = T(N) + 2 U + X + S + F(N)
+
+    T(N) = N/8 + sum over k = 3..n-1 of 2^(n-k+1) max(1, 2^(k-1)/P) + 3N/2
+
+X counts the bank-level g steps (source level 3 to n-1) whose preceding leaf is
+unfrozen. Such a g follows leaf i exactly when i + 1 is a multiple of 4 and
+the next step is not the root g, so X is at most N/4 - 2 (126 at N = 512).
+F(N) covers the pipeline fill and drain at the frame's start and end, and is
+set by the RTL's schedule. The reference model counts cycles step by step with
+the RTL's schedule and checks its count against this formula for every case.
+
+U_max
+~~~~~
+
+The worst mask of U unfrozen positions includes every position i with i + 1 a
+multiple of 4 (maximizing X) and spreads the rest so that every sub-code
+carries a CRC. U_max is the largest U for which the worst mask at N = 512 still
+takes at most 2,400 cycles. The register file refuses, with an AHB error, to
+enable decoding while either profile has more than U_max unfrozen positions,
+so every decoded 512-bit frame meets the bound.
+
+Clocks, resets and test
+-----------------------
+
+``core_clk`` (800 MHz) drives everything but the register file. ``hclk``
+(400 MHz, asynchronous to ``core_clk``) drives the AHB slave, the mask and
+control registers and the interrupt.
+
+Core reset
+~~~~~~~~~~
+
+``core_rst_n`` may be asserted asynchronously. Both of its edges pass through
+``pdec_reset_sync``, a two-flop synchronizer without an asynchronous reset, so
+every core flop sees the reset on the same edge. The synchronizer's output
+drives the synchronous reset of every core flop and the ``core_rst_sync_n``
+output. ``llr_ready``, ``desc_ready`` and ``out_valid`` are each the AND of
+their register and the registered reset state, so they are low in every cycle
+in which the core is in reset. Every core clock gate is held open while the
+reset is asserted, so every flop gets edges during reset; the SoC must keep
+``core_clk`` running for at least four cycles of reset. In ``test_mode`` the
+synchronizer is bypassed and ``core_rst_n`` drives the core reset directly.
+
+A core reset abandons the descriptors, frames and output beats in flight. No
+LLR beats are discarded afterwards. The demapper sees the reset on
+``core_rst_sync_n`` and must then drop the frame that it was sending and every
+descriptor that it had sent, and restart both streams at a frame boundary. The
+east sink sees ``out_first`` on the first beat of the next frame and drops any
+frame that was cut.
+
+Fabric reset
+~~~~~~~~~~~~
+
+``hresetn`` is released on an ``hclk`` edge by the fabric and serves directly
+as the synchronous reset of the ``hclk`` flops, so the slave takes an address
+phase in the first cycle after release. The mask bits themselves are not
+reset. A loaded flag per mask word is, and a profile counts as loaded for a
+size only when all its words for that size are loaded. A fabric reset clears
+ENABLE, so the core accepts no new descriptor until software enables it again.
+A frame that is decoding completes normally, because its mask does not change.
+A frame that is queued but not started is reported (profile not loaded) if the
+flags were cleared before it starts; the order of the two is free.
+
+Crossings
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Scheme
+   * - ENABLE
+     - hclk to core
+     - two-flop synchronizer
+   * - profile-loaded flags (two profiles, three sizes)
+     - hclk to core
+     - two-flop synchronizer each
+   * - mask bits
+     - hclk to core
+     - static: written only while decoding is disabled and the core is idle
+   * - idle request and acknowledge (with the idle bit)
+     - both
+     - four-phase handshake, two-flop synchronizers, the idle bit held while
+       the acknowledge is high
+   * - event request and acknowledge (with three event bits)
+     - both
+     - four-phase handshake, the event bits held while the request is high
+
+A mask write is accepted only while ENABLE is 0 and an idle round trip, started
+after the last CTRL write, has shown the core idle with ENABLE seen as 0. While
+ENABLE is 0 and idle is not confirmed, the slave starts round trips on its
+own. A round trip in flight when CTRL is written is discarded. After a fabric
+reset idle is unconfirmed, so a new round trip must complete before any mask
+write.
+
+Events from the core (frame done, CRC failure, descriptor error) are sticky
+pending bits in the core. When any is pending and the handshake is at rest,
+the core copies them into the request register and raises the request. The
+``hclk`` side ORs them into IRQ_PENDING and acknowledges, and the core then
+clears the bits that it sent. A burst merges into one event. A reset of either
+side can lose an event in flight but never creates one.
+
+Test
+~~~~
+
+Full scan uses ASAP7 scan flops (SDFH, whose output inverts the chain). There
+are ten chains, eight on ``core_clk`` and two on ``hclk``. ``test_mode``
+bypasses the core reset synchronizer and forces every clock gate open through
+its test enable. In ``shift`` both clocks run at 100 MHz with ``scan_en`` = 1
+and ``test_mode`` = 1. In ``func`` both are 0. The scan ports stand in the RTL,
+with ``scan_out`` tied low until the chains are stitched.
+
+Clock gates sit on each path's PE pipeline and bank write (off for inactive
+paths and idle cycles), on the input stage and on the traceback.
+
+Unit interfaces
+---------------
+
+The top ``itchen_pdec`` instantiates ``pdec_reset_sync``, ``pdec_regs``,
+``pdec_input``, ``pdec_sched``, ``pdec_metric`` and ``pdec_traceback``.
+``pdec_sched`` holds the PE array: the eight ``pdec_path`` instances with their
+banks and ``pdec_pe`` instances, ``pdec_llr_xbar`` and ``pdec_psum``. Every
+core unit takes ``clk`` (``core_clk``) and ``rst_n``, the registered output of
+``pdec_reset_sync``, used as a synchronous reset. Vectors indexed by slot are
+packed with slot k in the k-th field (for example ``leaf_llr[8k+7:8k]``). A
+pulse is high for one cycle.
+
+Input stage to sequencer
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``frame_valid``
+     - input
+     - the oldest frame is ready: descriptor and every beat are in, or it is
+       a reported frame whose beats are consumed
+   * - ``frame_tag[7:0]``, ``frame_size[1:0]``, ``frame_profile``,
+       ``frame_error``
+     - input
+     - the oldest frame's descriptor fields; ``frame_error`` marks a reported
+       frame (every check of the descriptor section, profile loading included)
+   * - ``frame_take``
+     - sequencer
+     - pulse: the sequencer takes the oldest frame. A reported frame is freed
+       at once; a good frame keeps its channel slot until its root g step has
+       read the buffer
+   * - ``root_start``, ``root_op``
+     - sequencer
+     - pulse: run the root f (``root_op`` = 0) or root g (1) step of the taken
+       frame
+   * - ``root_valid``, ``root_word[4:0]``
+     - input
+     - one word of level n-1 a cycle, words 0 to N/16-1 in order on N/16
+       consecutive cycles, starting exactly ``ROOT_LATENCY`` cycles after
+       ``root_start``
+   * - ``root_f[63:0]``, ``root_g0[63:0]``, ``root_g1[63:0]``
+     - input
+     - the word in pair layout: f results for ``root_op`` = 0, both g cases
+       for 1. Each path takes g1 for LLR i where its partial sum x[i] is 1
+   * - ``idle``
+     - input
+     - no descriptor queued and no frame held
+
+``ROOT_LATENCY`` is a localparam of ``pdec_input`` that the sequencer repeats.
+The input stage reads beats b, b+N/32, b+N/64 and b+N/64+N/32 for b = 0 to
+N/64-1, and a root step reads the buffer on N/16 consecutive cycles starting
+with ``root_start``.
+
+Sequencer to metric unit
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``frame_start``
+     - sequencer
+     - pulse: slot 0 active at metric 0, other slots inactive, CRC registers
+       and the frame-failed flag cleared
+   * - ``leaf_valid``, ``leaf_frozen``, ``leaf_llr[63:0]``
+     - sequencer
+     - registered leaf LLRs of all slots, in the cycle after the leaf cycle
+   * - ``sel_valid``, ``sel_parent[23:0]``, ``sel_bit[7:0]``,
+       ``sel_active[7:0]``
+     - metric
+     - registered survivor selection, high two cycles after ``leaf_valid`` of
+       an unfrozen leaf: new slot k takes parent ``sel_parent[3k+2:3k]`` and
+       decides ``sel_bit[k]``
+   * - ``subcode_end``, ``subcode_crc``
+     - sequencer
+     - pulse in the sub-code end cycle; ``subcode_crc`` when U_s >= 7.
+       It may coincide with ``sel_valid`` or with a frozen ``leaf_valid``,
+       and pruning then applies to the state after that update
+   * - ``active[7:0]``, ``metric[127:0]``
+     - metric
+     - registered state
+   * - ``best_slot[2:0]``, ``best_metric[15:0]``, ``frame_failed``
+     - metric
+     - registered; the output path and the failed flag, valid from the cycle
+       after the last sub-code end
+
+Timing of one leaf: the sequencer computes the leaf LLRs in cycle t and
+registers them. In t+1 it raises ``leaf_valid``. A frozen leaf updates the
+metrics at the end of t+1, and the sequencer's next step may run in t+1. An
+unfrozen leaf is ranked in t+1 and selected in t+2, ``sel_valid`` is high in
+t+3, and the sequencer's next step runs in t+3 and applies the copy crossbar
+to its own state. The metric unit applies the selection to its metrics, CRC
+registers and active flags at the end of t+3.
+
+Sequencer to traceback
+~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - Meaning
+   * - ``cm_we``, ``cm_waddr[6:0]``, ``cm_wdata[63:0]``
+     - sequencer
+     - commit memory write port
+   * - ``cm_re``, ``cm_raddr[6:0]``, ``cm_rdata[63:0]``
+     - both
+     - commit memory read for upper-level sums; data in the next cycle. The
+       sequencer has priority and traceback reads only when ``cm_re`` is low
+   * - ``par_we``, ``par_sub[2:0]``, ``par_data[23:0]``
+     - sequencer
+     - parent of each slot at the end of sub-code ``par_sub`` (slot k's field
+       is the slot its path held at the end of the previous sub-code)
+   * - ``tb_start``, ``tb_error``, ``tb_subcodes[3:0]``, ``tb_best[2:0]``,
+       ``tb_tag[7:0]``, ``tb_crc_ok``, ``tb_metric[15:0]``
+     - sequencer
+     - pulse: a frame is decoded (or reported, with ``tb_error``)
+   * - ``tb_ready``
+     - traceback
+     - a ``tb_start`` can be taken in this cycle
+   * - ``tb_busy``
+     - traceback
+     - the last frame's parent pointers or commit words are still to be read.
+       The sequencer holds the first commit write of the next frame while it
+       is high, and that stall counts as contention
+   * - ``idle``
+     - traceback
+     - nothing to send
+
+Register file to core
+~~~~~~~~~~~~~~~~~~~~~
+
+``pdec_regs`` holds both halves of every crossing, so it takes ``core_clk`` and
+the core ``rst_n`` beside ``hclk`` and ``hresetn``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Direction
+     - Meaning
+   * - ``core_enable``
+     - to core
+     - ENABLE, synchronized
+   * - ``core_profile_ok[5:0]``
+     - to core
+     - bit 3p + z: profile p is loaded for size code z, synchronized
+   * - ``core_mask0[511:0]``, ``core_mask1[511:0]``
+     - to core
+     - the mask profiles, static while the core uses them
+   * - ``core_idle``
+     - from core
+     - the input stage, sequencer and traceback are all idle
+   * - ``ev_frame_done``, ``ev_crc_fail``, ``ev_desc_error``
+     - from core
+     - event pulses from the traceback, given when a frame's last beat is
+       accepted
