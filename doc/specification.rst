@@ -328,6 +328,16 @@ takes at most 2,400 cycles. The register file refuses, with an AHB error, to
 enable decoding while either profile has more than U_max unfrozen positions,
 so every decoded 512-bit frame meets the bound.
 
+Measuring the decode time
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The sequencer starts the next frame's first channel-buffer read in the cycle
+after the last sub-code end whenever that frame is ready. Traceback latency is
+the same for every frame of one size, so while neither the demapper nor the
+sink makes the decoder wait, the interval between the first output beats of
+two consecutive frames equals the later frame's C. The testbench measures it
+there and prints the largest value for N = 512 as ``FIGURE cycles_n512 C``.
+
 Clocks, resets and test
 -----------------------
 
@@ -586,3 +596,37 @@ the core ``rst_n`` beside ``hclk`` and ``hresetn``.
      - from core
      - event pulses from the traceback, given when a frame's last beat is
        accepted
+
+Wrappers
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Wrapper
+     - Ports
+     - Behaviour
+   * - ``pdec_ram_1r1w_64x64``
+     - ``wclk``, ``we``, ``waddr[5:0]``, ``wdata[63:0]``, ``rclk``, ``re``,
+       ``raddr[5:0]``, ``rdata[63:0]``
+     - read data follows the ``rclk`` edge at which ``re`` was high and holds
+       until the next read; a read and a write of one address in the same
+       cycle is an error and reads X
+   * - ``pdec_ram_1r1w_128x64``
+     - as above with 7-bit addresses
+     - as above
+   * - ``pdec_ram_1p_64x256``
+     - ``clk``, ``ce``, ``we``, ``addr[5:0]``, ``wdata[255:0]``,
+       ``rdata[255:0]``
+     - a read (``ce`` and not ``we``) gives data after the edge; data holds
+       until the next read
+   * - ``pdec_clock_gate``
+     - ``clk``, ``enable``, ``test_enable``, ``gated_clk``
+     - ASAP7 ICG, enable latched while ``clk`` is low
+   * - ``pdec_sync``
+     - parameters ``WIDTH``, ``RESET_VALUE``; ``clk``, ``rst_n``,
+       ``d[WIDTH-1:0]``, ``q[WIDTH-1:0]``
+     - two flops a bit, synchronous reset
+   * - ``pdec_reset_sync``
+     - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_n``
+     - two flops without reset; ``test_mode`` selects ``rst_in_n`` directly
