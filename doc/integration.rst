@@ -1,0 +1,106 @@
+Itchen-PDEC integration notes
+=============================
+
+Itchen-PDEC is delivered as a hard macro with its GDS, LEF, Liberty, netlist,
+SPEF and SDC. The SoC carries two instances. This note lists what the SoC must
+provide around each instance and how the neighbours must behave.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Source and relation
+   * - ``core_clk``
+     - 800 MHz
+     - decoder clock, shared with the demapper and the sink
+   * - ``hclk``
+     - 400 MHz
+     - fabric clock, asynchronous to ``core_clk``
+
+The demapper and the east sink must run on ``core_clk`` of the same tree,
+because the west and east ports are timed against it without a crossing. The
+block's input budget is 0.5 ns and its output budget 0.56 ns, both counted
+from the mean clock arrival at the block's port registers, so the SoC's
+clock tree must bring ``core_clk`` to the block balanced with the neighbours'
+registers.
+
+Both clocks must run while their reset is asserted. ``core_clk`` needs at
+least four cycles with ``core_rst_n`` low, because the core reset is
+synchronized on both edges and every core flop has a synchronous reset.
+
+Resets
+------
+
+``core_rst_n`` may be asserted asynchronously. The block synchronizes both of
+its edges, so the core enters reset two ``core_clk`` edges after the pin falls
+and leaves it two edges after the pin rises. The block shows the reset as the
+core sees it on ``core_rst_sync_n``.
+
+``hresetn`` must be asserted and released on an ``hclk`` edge, as AHB
+requires. The slave takes an address phase in the first cycle after release.
+
+Either reset may be used alone while the other domain runs.
+
+Demapper (west)
+~~~~~~~~~~~~~~~
+
+When ``core_rst_sync_n`` falls, the demapper must drop the frame that it is
+sending and every descriptor that it has sent but whose frame it has not
+finished, and then wait for ``core_rst_sync_n`` to rise. It restarts both
+streams at a frame boundary: each descriptor is followed (in its own stream)
+by a frame of N/16 beats, the last with ``llr_last``. The block does not
+discard beats after a reset, so a demapper that resumes in mid-frame
+misaligns every later frame until a reported frame brings it back to a
+frame boundary.
+
+Sink (east)
+~~~~~~~~~~~
+
+Every frame starts with a beat that has ``out_first`` = 1 and ends with one
+that has ``out_last`` = 1. A core reset can cut a frame. The sink must drop
+a frame that was still open (no ``out_last`` yet) when a beat with
+``out_first`` arrives or when ``core_rst_sync_n`` falls. A reported frame is
+a single beat with ``out_first`` and ``out_last`` set and ``out_metric`` =
+0xFFFF.
+
+``out_ready`` may toggle in any cycle. The block does not repeat or lose a
+beat.
+
+Software
+--------
+
+The driver loads masks with decoding disabled:
+
+1. Write CTRL.ENABLE = 0.
+2. Poll STATUS until IDLE = 1.
+3. Write the mask words of both profiles.
+4. Write CTRL.ENABLE = 1. An ERROR response means that a profile has more
+   than U_max unfrozen positions (UMAX register), and decoding stays
+   disabled.
+
+After a fabric reset the mask loaded flags are clear, and the masks must be
+loaded again before frames are decoded. Frames sent with an unloaded profile
+are reported.
+
+Scan
+----
+
+The block has ten scan chains, eight clocked by ``core_clk`` and two by
+``hclk``, on ``scan_in[9:0]`` and ``scan_out[9:0]``. The scan flops are ASAP7
+SDFH cells, whose output inverts, so a chain inverts every bit an odd number
+of times depending on its length; the chain lengths and inversions are
+delivered with the netlist. In shift mode the tester holds ``test_mode`` = 1
+and ``scan_en`` = 1 and runs both clocks at 100 MHz. ``test_mode`` bypasses
+the core reset synchronizer and opens every clock gate. In functional mode
+both must be tied to 0.
+
+Power
+-----
+
+The block has one supply, VDD and VSS, with pins on M9. The SoC's grid must
+connect to them above the block. Signals are routed on M1 to M7, so the SoC
+may route over the block on M8 and M9 only where its own grid leaves room.
