@@ -180,3 +180,44 @@ The slave gives the two-cycle ERROR response, and changes nothing, for:
 - a mask write while ENABLE is 1 or IDLE is 0;
 - a CTRL write that sets ENABLE while either profile counts more than U_max
   unfrozen positions.
+
+Where requests meet
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Requests
+     - Outcome
+   * - channel-buffer write from the skid buffer and a decoder read in one
+       cycle
+     - the read goes first; the write waits, and ``llr_ready`` falls when the
+       skid buffer is full
+   * - LLR beats and descriptors
+     - independent streams, paired in order of arrival; either may lead. A
+       frame is decoded once both its descriptor and its last beat are in,
+       and the channel buffer holds two frames
+   * - mask write while ENABLE is 1 or IDLE is 0
+     - ERROR, mask unchanged, so a mask never changes under a frame
+   * - CTRL write while an idle round trip is in flight
+     - that round trip's answer is discarded and a new one starts; IDLE reads
+       0 until it completes
+   * - commit-memory read by the sequencer (upper-level sums) and by the
+       traceback
+     - the sequencer goes first; the traceback waits. The sequencer holds the
+       first commit of a frame until the traceback has read the last frame's
+       words, and that stall counts as contention
+   * - an event and a write of 1 to the same IRQ_PENDING bit in one cycle
+     - the event wins and the bit stays set
+   * - ``core_rst_n`` alone
+     - descriptors, frames and output beats in flight are lost; registers
+       keep their values; ``llr_ready``, ``desc_ready`` and ``out_valid`` are
+       low while ``core_rst_sync_n`` is low; an event in flight may be lost,
+       none is created. In the first cycle after ``core_rst_sync_n`` rises the
+       ready outputs may already be high and a beat or descriptor is taken
+   * - ``hresetn`` alone
+     - registers return to their reset values except the mask bits, whose
+       loaded flags clear; ENABLE is 0, so no new descriptor is taken; a frame
+       that is decoding completes normally; a queued frame is decoded or
+       reported, the order is free; an AHB transfer in the first cycle after
+       release is served. STATUS.IDLE is 0 until a new round trip completes
