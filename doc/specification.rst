@@ -432,6 +432,70 @@ with ``scan_out`` tied low until the chains are stitched.
 Clock gates sit on each path's PE pipeline and bank write (off for inactive
 paths and idle cycles), on the input stage and on the traceback.
 
+Timing budgets
+--------------
+
+Every port budget counts from the mean clock arrival at the block's
+registers. The setup uncertainty and 5% OCV derates apply on top.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside the block
+     - Left inside
+   * - West inputs (``llr_*``, ``desc_*``)
+     - core_clk, 1,250 ps
+     - 500 ps input delay
+     - 712 ps to the first register after 38 ps uncertainty
+   * - East outputs (``out_*``)
+     - core_clk
+     - 560 ps output delay
+     - 652 ps from the clock to the port
+   * - AHB inputs
+     - hclk, 2,500 ps
+     - 1,375 ps input delay
+     - 1,050 ps after 75 ps uncertainty
+   * - AHB outputs and ``irq``
+     - hclk
+     - 1,250 ps output delay
+     - 1,175 ps from the clock to the port
+
+Every input goes to a register through at most the decode of its own field,
+and every output leaves a register, so these budgets hold with margin. The
+clock's insertion delay moves the mean arrival and not the budget.
+
+Floorplan
+---------
+
+The die is a rectangle 1.5 times as wide as high, sized for a starting
+utilization of 48%: standard cells after scan replacement plus the ten macros,
+over the core area. The macros take 3,709.6 um2 by their LEF outlines (eight
+64x64 banks at 8.36 by 28.0 um, the 128x64 commit memory at 8.36 by 33.6 um
+and the 64x256 channel buffer at 33.25 by 46.8 um).
+
+::
+
+     north:  AHB pins (west half)             LLR banks 4-7 (two back-to-back pairs)
+            +-----------------------------------------------------------------+
+            | register file     |  PE arrays 4-7                              |
+     west:  |-------------------|                                             | east:
+     LLR,   | input stage       |  crossbars, partial sums, metrics, sort     | out_*
+     desc   |                   |                                             | traceback
+            | channel buffer    |  PE arrays 0-3                | commit mem  |
+            +-----------------------------------------------------------------+
+     south:  scan, test, clocks and resets    LLR banks 0-3 (two back-to-back pairs)
+
+The channel buffer sits in the south-west corner, flush with both core edges
+and mirrored so that its pins face east towards the input stage. The eight
+banks sit in pairs back to back, four on the north core edge and four on the
+south, so that each pair has pins facing the logic at both sides and a bank
+sits next to its own path's PE array. The commit memory sits in the south-east
+corner with its pins facing west. Every macro keeps the R0, MY, MX or R180
+orientation, because its pins are on M4 along one edge. The crossbars and the
+survivor logic share the centre band, which is where congestion is expected.
+
 Unit interfaces
 ---------------
 
