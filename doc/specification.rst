@@ -151,7 +151,8 @@ Commit and output
 
 At the end of each sub-code the 64 decisions of each active slot are written
 to the commit memory, together with the slot's parent: the slot that its path
-occupied at the end of the previous sub-code. After the last sub-code the
+occupied at the end of the previous sub-code. Every parent of sub-code 0 is
+slot 0, where the frame starts. After the last sub-code the
 output path is the active slot with the lowest metric (ties to the lower slot).
 Traceback follows the parent pointers back from it and sends one 64-bit beat
 per sub-code, sub-code 0 first. Bit j of beat s is u_(64s+j), so frozen
@@ -314,6 +315,8 @@ the cycle after its last sub-code end, when the next frame may start::
 X counts the bank-level g steps (source level 3 to n-1) whose preceding leaf is
 unfrozen. Such a g follows leaf i exactly when i + 1 is a multiple of 4 and
 the next step is not the root g, so X is at most N/4 - 2 (126 at N = 512).
+The g after the last leaf of a sub-code counts too, although the sub-code end
+cycle comes between the two.
 F(N) covers the pipeline fill and drain at the frame's start and end, and is
 set by the RTL's schedule. The reference model counts cycles step by step with
 the RTL's schedule and checks its count against this formula for every case.
@@ -324,7 +327,17 @@ U_max
 The worst mask of U unfrozen positions includes every position i with i + 1 a
 multiple of 4 (maximizing X) and spreads the rest so that every sub-code
 carries a CRC. U_max is the largest U for which the worst mask at N = 512 still
-takes at most 2,400 cycles. The register file refuses, with an AHB error, to
+takes at most 2,400 cycles.
+
+C depends on the mask only through U and X, and X can never exceed
+min(U, 126), so the worst mask reaches that bound for every U. At N = 512 and
+P = 4, T = 1,600 and S = 8, so for U of 128 or more::
+
+    C = 1,734 + 2 U + F(512)
+    U_max = floor((666 - F(512)) / 2)
+
+The worst mask at U_max holds all 128 positions with i + 1 a multiple of 4
+and spreads the others evenly over the sub-codes, most reliable first. The register file refuses, with an AHB error, to
 enable decoding while either profile has more than U_max unfrozen positions,
 so every decoded 512-bit frame meets the bound.
 
