@@ -169,10 +169,16 @@ Every register is 32 bits wide and takes only word accesses (``hsize`` = 2,
 
 An unloaded mask word reads 0.
 
+IRQ_PENDING.FRAME_DONE is set when the last beat of any frame is accepted,
+reported frames included. CRC_FAIL is set with it for a decoded frame with
+``out_crc_ok`` = 0, and DESC_ERROR for a reported frame.
+
 Error responses
 ~~~~~~~~~~~~~~~
 
-The slave gives the two-cycle ERROR response, and changes nothing, for:
+The slave gives the two-cycle ERROR response, and changes nothing, for the
+cases below. A refused write gets its wait state first, so its data phase
+takes three cycles, and a refused read takes two.
 
 - an address that is not listed, or a misaligned address;
 - ``hsize`` other than 2;

@@ -225,7 +225,7 @@ LLR banks
 
 Level k (3 to 8) of a path occupies words 2^(k-3) - 1 to 2^(k-2) - 2 of its
 bank, so level 3 is word 0 and level 8 is words 31 to 62. Word 63 is unused.
-The layout pairs the two operands of each f or g: with H = 2^(k-2), word w of
+The layout pairs the two operands of each f or g: with H = 2^(k-1), word w of
 level k holds LLRs 4w+j in bits 8j+7:8j and LLRs H+4w+j in bits 32+8j+7:32+8j,
 for j = 0 to 3. One word read therefore feeds four PEs.
 
@@ -317,8 +317,8 @@ unfrozen. Such a g follows leaf i exactly when i + 1 is a multiple of 4 and
 the next step is not the root g, so X is at most N/4 - 2 (126 at N = 512).
 The g after the last leaf of a sub-code counts too, although the sub-code end
 cycle comes between the two.
-F(N) covers the pipeline fill and drain at the frame's start and end, and is
-set by the RTL's schedule. The reference model counts cycles step by step with
+F(N) covers the pipeline fill and drain at the frame's start and end. The
+RTL's schedule gives F(N) = 10 cycles at every size. The reference model counts cycles step by step with
 the RTL's schedule and checks its count against this formula for every case.
 
 U_max
@@ -333,8 +333,8 @@ C depends on the mask only through U and X, and X can never exceed
 min(U, 126), so the worst mask reaches that bound for every U. At N = 512 and
 P = 4, T = 1,600 and S = 8, so for U of 128 or more::
 
-    C = 1,734 + 2 U + F(512)
-    U_max = floor((666 - F(512)) / 2)
+    C = 1,734 + 2 U + F(512) = 1,744 + 2 U
+    U_max = floor((666 - F(512)) / 2) = 328
 
 The worst mask at U_max holds all 128 positions with i + 1 a multiple of 4
 and spreads the others evenly over the sub-codes, most reliable first. The register file refuses, with an AHB error, to
@@ -425,12 +425,22 @@ own. A round trip in flight when CTRL is written is discarded. After a fabric
 reset idle is unconfirmed, so a new round trip must complete before any mask
 write.
 
-Events from the core (frame done, CRC failure, descriptor error) are sticky
-pending bits in the core. When any is pending and the handshake is at rest,
-the core copies them into the request register and raises the request. The
-``hclk`` side ORs them into IRQ_PENDING and acknowledges, and the core then
-clears the bits that it sent. A burst merges into one event. A reset of either
-side can lose an event in flight but never creates one.
+Events from the core are sticky pending bits in the core. FRAME_DONE is
+raised when the last beat of any frame is accepted, CRC_FAIL when that frame
+was decoded with ``out_crc_ok`` = 0, and DESC_ERROR when it was a reported
+frame. When any bit is pending and the handshake is at rest, the core moves
+the pending bits into the request register and raises the request. The
+``hclk`` side ORs them into IRQ_PENDING and acknowledges. An event that
+arrives during a handshake waits for the next one. A burst merges into one
+event. A reset of either side can lose an event in flight but never creates
+one.
+
+The core answers an idle request as idle only when no descriptor is queued,
+no frame holds a channel slot, the sequencer and the traceback are idle, and
+ENABLE has been seen as 0 for two cycles (``desc_ready`` is registered).
+LLR beats that wait for their descriptor do not make the core busy. Round
+trips run only while ENABLE is 0, and a core reset does not change
+STATUS.IDLE.
 
 Test
 ~~~~

@@ -15,6 +15,7 @@ SEARCH_LIMIT = 400
 WORKLOAD_SNR = 4.25
 LIST_SNR = {128: 2.0, 256: 3.0, 512: 3.0}
 FAILURE_SNR = 2.0
+TRACEBACK_SNR = 3.0
 
 
 # Masks
@@ -256,11 +257,14 @@ def review():
         case.good_frame(2, 1, seed, LIST_SNR[512])
 
     # traceback from a slot other than 0
-    frozen = model.worst_mask(U_MAX)
+    # The last eight leaves are frozen, so their penalties can reorder the list
+    # after the last sort.
+    frozen = list(model.worst_mask(U_MAX))
+    frozen[504:512] = [1] * 8
     case.mask(0, frozen)
-    seed = find_seed(frozen, 512, FAILURE_SNR, 400,
+    seed = find_seed(frozen, 512, TRACEBACK_SNR, 600,
                      lambda decoded, u, llrs: decoded.best_slot and not decoded.failed)
-    case.good_frame(2, 0, seed, FAILURE_SNR)
+    case.good_frame(2, 0, seed, TRACEBACK_SNR)
 
     # sub-codes without a CRC
     counts = [0, 6, 7, 30, 5, 40, 1, 36]

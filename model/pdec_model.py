@@ -26,7 +26,7 @@ CYCLE_BUDGET = 2400
 
 # Pipeline fill and drain of one frame. These are placeholders of 8 until the RTL schedule sets them,
 # and every cycle figure, U_max and the case files follow from this table.
-FILL_CYCLES = {128: 8, 256: 8, 512: 8}
+FILL_CYCLES = {128: 10, 256: 10, 512: 10}
 
 
 # LLR arithmetic

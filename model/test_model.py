@@ -211,7 +211,7 @@ def test_u_max():
 
 def test_worst_mask_is_worst():
     rng = random.Random(9)
-    for unfrozen_count in (40, 126, 200, 329):
+    for unfrozen_count in (40, 126, 200, 328):
         worst = model.decode_cycles(model.worst_mask(unfrozen_count), 512)
         for _ in range(50):
             assert model.decode_cycles(random_mask(rng, unfrozen_count), 512) <= worst
