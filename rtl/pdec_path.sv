@@ -12,6 +12,7 @@ module pdec_path #(
   input  logic                    rst_n,
   input  logic                    test_mode,
   input  logic                    enable,
+  input  logic                    advance,
 
   input  logic                    read_enable,
   input  logic [5:0]              read_address,
@@ -20,14 +21,14 @@ module pdec_path #(
   input  logic                    crossbar_load,
   input  logic [63:0]             crossbar_word,
 
-  input  logic                    step_word,
-  input  logic                    step_level2,
-  input  logic                    step_level1,
-  input  logic                    step_leaf,
-  input  logic                    step_g,
-  input  logic                    forward,
-  input  logic [1:0]              lane_group,
-  input  logic                    upper_half,
+  input  logic                    next_word,
+  input  logic                    next_level2,
+  input  logic                    next_level1,
+  input  logic                    next_leaf,
+  input  logic                    next_g,
+  input  logic                    next_forward,
+  input  logic [1:0]              next_group,
+  input  logic                    next_upper,
   input  logic [PES_PER_PATH-1:0] sum_bits,
 
   input  logic                    copy,
@@ -58,6 +59,39 @@ module pdec_path #(
     .test_enable (test_mode),
     .gated_clk   (gated_clk)
   );
+
+  // PE-stage controls
+  // Each path keeps its own copy of the step, so that these wide selects start
+  // at a local flop.
+  logic       step_word;
+  logic       step_level2;
+  logic       step_level1;
+  logic       step_leaf;
+  logic       step_g;
+  logic       forward;
+  logic [1:0] lane_group;
+  logic       upper_half;
+
+  always_ff @(posedge clk)
+    if (!rst_n) begin
+      step_word <= 1'b0;
+      step_level2 <= 1'b0;
+      step_level1 <= 1'b0;
+      step_leaf <= 1'b0;
+    end else if (advance) begin
+      step_word <= next_word;
+      step_level2 <= next_level2;
+      step_level1 <= next_level1;
+      step_leaf <= next_leaf;
+    end
+
+  always_ff @(posedge clk)
+    if (advance) begin
+      step_g <= next_g;
+      forward <= next_forward;
+      lane_group <= next_group;
+      upper_half <= next_upper;
+    end
 
   // LLR bank
   logic [63:0] word;
@@ -174,7 +208,7 @@ module pdec_path #(
   always_ff @(posedge gated_clk)
     if (root_load)
       word <= root_word;
-    else if (step_word)
+    else if (advance && step_word)
       for (int j = 0; j < PES_PER_PATH; j++)
         word[32*upper_half + 8*(lane_group*PES_PER_PATH + j) +: 8] <= pe_result[j];
 
@@ -185,14 +219,14 @@ module pdec_path #(
     level1[0] <= held_view[32 +: 8];
     level1[1] <= held_view[40 +: 8];
 
-    if (step_level2)
+    if (advance && step_level2)
       for (int j = 0; j < PES_PER_PATH; j++)
         level2[lane_group*PES_PER_PATH + j] <= pe_result[j];
-    if (step_level1) begin
+    if (advance && step_level1) begin
       level1[0] <= held_result[0];
       level1[1] <= held_result[1];
     end
-    if (step_leaf)
+    if (advance && step_leaf)
       leaf_llr <= held_result[0];
   end
 

@@ -10,6 +10,7 @@ module pdec_psum #(
 ) (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      test_mode,
   input  logic [1:0]                size,
   input  logic                      frame_start,
 
@@ -18,8 +19,10 @@ module pdec_psum #(
   input  logic [7:0]                copy_bit,
   input  logic [2:0]                copy_level,
 
-  input  logic                      frozen_decision,
-  input  logic [2:0]                frozen_level,
+  input  logic                      advance,
+  input  logic                      frozen_leaf,
+  input  logic [2:0]                update_level,
+  input  logic                      update_both,
 
   input  logic                      subcode_end,
 
@@ -221,8 +224,6 @@ module pdec_psum #(
   // chain out of the path from sel_parent. A frozen leaf decided in the cycle
   // of a selection always follows an even leaf, whose decision only sets
   // sums[62], so that decision goes into the mask as well.
-  logic        both;
-  logic [2:0]  update_level;
   logic [63:0] update_mask;
   logic [63:0] decided [8];
   logic [63:0] sums_next [8];
@@ -231,12 +232,10 @@ module pdec_psum #(
   logic [2:0]  pointer_c_view [8];
   logic [2:0]  newest_sums [8];
 
-  assign both = copy && frozen_decision;
-  assign update_level = frozen_decision ? frozen_level : copy_level;
-  assign update_mask = both ? decide(64'd1 << 62, 1'b0, frozen_level) : decide(64'd0, 1'b1, copy_level);
+  assign update_mask = update_both ? decide(64'd1 << 62, 1'b0, update_level) : decide(64'd0, 1'b1, copy_level);
 
   for (genvar m = 0; m < 8; m++) begin : own_update
-    assign decided[m] = decide(both ? {sums[m][63], 1'b0, sums[m][61:0]} : sums[m], 1'b0, update_level);
+    assign decided[m] = decide(update_both ? {sums[m][63], 1'b0, sums[m][61:0]} : sums[m], 1'b0, update_level);
   end
 
   for (genvar k = 0; k < 8; k++) begin : path_state
@@ -261,28 +260,66 @@ module pdec_psum #(
       end
     end
 
-    assign sums_next[k] = !copy && !frozen_decision ? sums[k]
-                        : copy && copy_bit[k] ? decided_view ^ update_mask : decided_view;
+    assign sums_next[k] = copy && copy_bit[k] ? decided_view ^ update_mask : decided_view;
 
     // sums[62:60] after the selected leaf, for the g steps of levels 2 and 1
     assign newest_sums[k][2] = copy && copy_level == 3'd0 ? copy_bit[k] : newest_view[2];
     assign newest_sums[k][1:0] = copy && copy_level == 3'd1 ? {copy_bit[k], newest_view[2] ^ copy_bit[k]} : newest_view[1:0];
   end
 
-  always_ff @(posedge clk)
-    for (int k = 0; k < 8; k++) begin
+  // Register clocks
+  // The sums and the two buffers change in few cycles, so their clocks are
+  // gated instead of their inputs held by a mux.
+  logic       sums_clk;
+  logic       even_clk;
+
+  pdec_clock_gate sums_gate (
+    .clk         (clk),
+    .enable      (copy || advance && frozen_leaf || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (sums_clk)
+  );
+
+  pdec_clock_gate even_gate (
+    .clk         (clk),
+    .enable      (commit_start && !commit_subcode[0] || !rst_n),
+    .test_enable (test_mode),
+    .gated_clk   (even_clk)
+  );
+
+  always_ff @(posedge sums_clk)
+    for (int k = 0; k < 8; k++)
       sums[k] <= sums_next[k];
-      if (commit_start && !commit_subcode[0])
-        even_word[k] <= sums[k];
-      if (load_valid && load_slot == 3'(k))
-        left_word[k] <= load_phase ? left_word[k] ^ cm_rdata : cm_rdata;
-      if (reload_valid && reload_target == 3'(k)) begin
-        if (reload_high)
-          left_word[k][63:32] <= cm_rdata[63:32];
-        else
-          left_word[k][31:0] <= cm_rdata[31:0];
-      end
-    end
+
+  always_ff @(posedge even_clk)
+    for (int k = 0; k < 8; k++)
+      even_word[k] <= sums[k];
+
+  for (genvar k = 0; k < 8; k++) begin : left_buffer
+    logic        left_clk;
+    logic        load;
+    logic        reload;
+    logic [63:0] stored;
+
+    assign load = load_valid && load_slot == 3'(k);
+    assign reload = reload_valid && reload_target == 3'(k);
+    assign left_word[k] = stored;
+
+    pdec_clock_gate gate (
+      .clk         (clk),
+      .enable      (load || reload || !rst_n),
+      .test_enable (test_mode),
+      .gated_clk   (left_clk)
+    );
+
+    always_ff @(posedge left_clk)
+      if (load)
+        stored <= load_phase ? stored ^ cm_rdata : cm_rdata;
+      else if (reload_high)
+        stored[63:32] <= cm_rdata[63:32];
+      else
+        stored[31:0] <= cm_rdata[31:0];
+  end
 
   always_ff @(posedge clk)
     for (int k = 0; k < 8; k++)

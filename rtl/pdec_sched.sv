@@ -410,11 +410,8 @@ module pdec_sched #(
   logic        pe_level1_step;
   logic        pe_leaf_step;
   logic [3:0]  pe_level;
-  logic        pe_g;
   logic [1:0]  pe_group;
-  logic        pe_upper;
   logic        pe_write;
-  logic        pe_forward;
   logic        pe_first;
   logic [5:0]  pe_write_address;
   logic [15:0] pe_choose;
@@ -444,11 +441,8 @@ module pdec_sched #(
   always_ff @(posedge clk)
     if (advance) begin
       pe_level <= cross_level;
-      pe_g <= cross_g;
       pe_group <= cross_group;
-      pe_upper <= cross_upper;
       pe_write <= cross_write;
-      pe_forward <= cross_forward;
       pe_first <= cross_first;
       pe_write_address <= cross_write_address;
       for (int i = 0; i < 16; i++)
@@ -549,23 +543,54 @@ module pdec_sched #(
       hold <= (hold || (subcode_end && subcode == 3'd0)) && (tb_busy || tb_pending);
     end
 
-  always_ff @(posedge clk) begin
-    if (pe_leaf) begin
-      leaf_frozen <= pe_frozen;
-      if (!pe_frozen)
-        pending_level <= pe_leaf_level;
-    end
+  // Selection ahead
+  // sel_valid follows an unfrozen leaf by exactly three cycles, so the level of
+  // the partial-sum update and whether a frozen leaf is decided in the same
+  // cycle are known a cycle ahead and come to pdec_psum from flops.
+  logic [2:0] selection_due;
+  logic [2:0] update_level;
+  logic       update_both;
+  logic       cross_frozen_leaf;
 
-    if (start_frame) begin
+  assign cross_frozen_leaf = cross_valid && cross_level == 4'd1 && cross_frozen;
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      selection_due <= 3'd0;
+    else
+      selection_due <= {selection_due[1:0], pe_leaf && !pe_frozen};
+
+  always_ff @(posedge clk) begin
+    update_level <= cross_frozen_leaf ? cross_leaf_level : pending_level;
+    update_both <= selection_due[1] && cross_frozen_leaf;
+  end
+
+  always_ff @(posedge clk)
+    if (rst_n) assert (sel_valid == selection_due[2]) else $error("selection out of step");
+
+  always_ff @(posedge clk)
+    if (!rst_n)
+      leaf_frozen <= 1'b0;
+    else if (pe_leaf)
+      leaf_frozen <= pe_frozen;
+
+  always_ff @(posedge clk)
+    if (pe_leaf && !pe_frozen)
+      pending_level <= pe_leaf_level;
+
+  always_ff @(posedge clk)
+    if (!rst_n || start_frame) begin
       subcode <= 3'd0;
       unfrozen_count <= 6'd0;
     end else if (subcode_end) begin
       subcode <= subcode + 3'd1;
-      commit_subcode <= subcode;
       unfrozen_count <= 6'd0;
     end else if (pe_leaf && !pe_frozen)
       unfrozen_count <= unfrozen_count + 6'd1;
-  end
+
+  always_ff @(posedge clk)
+    if (subcode_end)
+      commit_subcode <= subcode;
 
   // Traceback hand-over
   logic [7:0]  pending_tag;
@@ -631,14 +656,15 @@ module pdec_sched #(
       .read_data     (bank_data[64*k +: 64]),
       .crossbar_load (cross_load),
       .crossbar_word (crossbar_data[64*k +: 64]),
-      .step_word     (pe_word),
-      .step_level2   (pe_level2),
-      .step_level1   (pe_level1),
-      .step_leaf     (pe_leaf),
-      .step_g        (pe_g),
-      .forward       (pe_forward),
-      .lane_group    (pe_group),
-      .upper_half    (pe_upper),
+      .advance       (advance),
+      .next_word     (cross_valid && cross_level >= 4'd4),
+      .next_level2   (cross_valid && cross_level == 4'd3),
+      .next_level1   (cross_valid && cross_level == 4'd2),
+      .next_leaf     (cross_valid && cross_level == 4'd1),
+      .next_g        (cross_g),
+      .next_forward  (cross_forward),
+      .next_group    (cross_group),
+      .next_upper    (cross_upper),
       .sum_bits      (sum_bits[PES_PER_PATH*k +: PES_PER_PATH]),
       .copy          (sel_valid),
       .parent        (sel_parent[3*k +: 3]),
@@ -663,7 +689,7 @@ module pdec_sched #(
     .copy          (sel_valid),
     .parent        (sel_parent),
     .own_write     (root_start || (pe_word && pe_first)),
-    .own_level     (root_start ? 3'(size) + 3'd3 : 3'(pe_level - 4'd4)),
+    .own_level     (root_start ? 3'(start_frame ? frame_size : size) + 3'd3 : 3'(pe_level - 4'd4)),
     .read_level    (3'(cross_level - 4'd3)),
     .bank_data     (bank_data),
     .crossbar_data (crossbar_data)
@@ -674,17 +700,20 @@ module pdec_sched #(
   ) partial_sums (
     .clk             (clk),
     .rst_n           (rst_n),
+    .test_mode       (test_mode),
     .size            (size),
     .frame_start     (start_frame),
     .copy            (sel_valid),
     .parent          (sel_parent),
     .copy_bit        (sel_bit),
     .copy_level      (pending_level),
-    .frozen_decision (pe_leaf && pe_frozen),
-    .frozen_level    (pe_leaf_level),
+    .advance         (advance),
+    .frozen_leaf     (pe_leaf_step && pe_frozen),
+    .update_level    (update_level),
+    .update_both     (update_both),
     .subcode_end     (subcode_end),
-    .step_level1     (pe_level1),
-    .step_leaf       (pe_leaf),
+    .step_level1     (pe_level1_step),
+    .step_leaf       (pe_leaf_step),
     .sum_choose      (root_arrival ? root_choose : pe_choose),
     .sum_buffer      (pe_buffer),
     .lane_group      (pe_group),
