@@ -244,12 +244,18 @@ Word 8s + k holds the decisions of slot k in sub-code s (bit j = u_(64s+j)).
 Word 64 + 8k + s holds the partial sum x_s of slot k's sub-code s, that is the
 polar encoding of its 64 decisions. A slot writes only its own words. A
 pointer per slot and sub-code names the slot whose x word belongs to the path,
-and a new slot copies its parent's pointers. The x words are read for the
-level-8 g of N = 512 (x_4m of the left level-7 node) and for the root g of
-N = 256 (x_0) and N = 512 (x_0, x_1 and x_2). The sub-code just finished is
-still in the partial-sum registers, so the 256-bit sum of the root g is built
-from three stored words a slot and the registers. The parent pointers are
-registers in the traceback unit.
+and a new slot copies its parent's pointers.
+
+The upper-level g steps need x words of earlier sub-codes. The sub-code just
+finished is still in the partial-sum registers. At the commit of every even
+sub-code, each slot's x_s is also copied into a buffer of one word per slot,
+indexed by the writing slot and reached through the slot's pointer. The buffer
+serves the level-8 g of N = 512 (x_4m of the left level-7 node) and the root
+g of N = 256 (x_0) and N = 512 (x_2). For the root g of N = 512 the commit
+after sub-code 2 also reads x_0 and x_1 of every path from the commit memory,
+and the root g reads x_1 again while its words arrive, so the 256-bit sum is
+built from three stored words a slot and the registers without a wait. The
+parent pointers are registers in the traceback unit.
 
 Channel buffer
 ~~~~~~~~~~~~~~
@@ -453,7 +459,8 @@ and ``test_mode`` = 1. In ``func`` both are 0. The scan ports stand in the RTL,
 with ``scan_out`` tied low until the chains are stitched.
 
 Clock gates sit on each path's PE pipeline and bank write (off for inactive
-paths and idle cycles), on the input stage and on the traceback.
+paths and idle cycles), on the partial-sum registers, on the input stage and
+on the traceback.
 
 Timing budgets
 --------------
@@ -522,7 +529,8 @@ survivor logic share the centre band, which is where congestion is expected.
 Unit interfaces
 ---------------
 
-The top ``itchen_pdec`` instantiates ``pdec_reset_sync``, ``pdec_regs``,
+The ``idle`` outputs of the input stage, the sequencer and the traceback are
+ANDed at the top into ``core_idle``. The top ``itchen_pdec`` instantiates ``pdec_reset_sync``, ``pdec_regs``,
 ``pdec_input``, ``pdec_sched``, ``pdec_metric`` and ``pdec_traceback``.
 ``pdec_sched`` holds the PE array: the eight ``pdec_path`` instances with their
 banks and ``pdec_pe`` instances, ``pdec_llr_xbar`` and ``pdec_psum``. Every
@@ -649,8 +657,10 @@ Sequencer to traceback
    * - ``tb_busy``
      - traceback
      - the last frame's parent pointers or commit words are still to be read.
-       The sequencer holds the first commit write of the next frame while it
-       is high, and that stall counts as contention
+       At the first sub-code end of a frame the sequencer holds its whole
+       pipeline while ``tb_busy`` is high or its own ``tb_start`` is still
+       waiting for ``tb_ready``, and that stall counts as contention.
+       ``tb_start`` follows the last commit write of the frame
    * - ``idle``
      - traceback
      - nothing to send
