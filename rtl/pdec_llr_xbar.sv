@@ -39,8 +39,11 @@ module pdec_llr_xbar (
     always_ff @(posedge clk) begin
       if (copy)
         table_bits <= pointers[from];
-      if (own_write)
-        table_bits[3*own_level +: 3] <= 3'(k);
+      // Constant part-selects: Verilog written back from read_slang loses a
+      // write through a variable part-select.
+      for (int l = 0; l < 6; l++)
+        if (own_write && own_level == 3'(l))
+          table_bits[3*l +: 3] <= 3'(k);
     end
   end
 

@@ -209,8 +209,13 @@ module pdec_path #(
     if (root_load)
       word <= root_word;
     else if (advance && step_word)
-      for (int j = 0; j < PES_PER_PATH; j++)
-        word[32*upper_half + 8*(lane_group*PES_PER_PATH + j) +: 8] <= pe_result[j];
+      // Constant part-selects: Verilog written back from read_slang loses a
+      // write through a variable part-select.
+      for (int h = 0; h < 2; h++)
+        for (int g = 0; g < 4 / PES_PER_PATH; g++)
+          for (int j = 0; j < PES_PER_PATH; j++)
+            if (upper_half == 1'(h) && lane_group == 2'(g))
+              word[32*h + 8*(g*PES_PER_PATH + j) +: 8] <= pe_result[j];
 
   // Level-2, level-1 and leaf registers
   always_ff @(posedge gated_clk) begin

@@ -183,7 +183,7 @@ module pdec_psum #(
   // its high half into those freed by words 8 to 15.
   logic       engine_read;
   logic       reload_read;
-  logic [4:0] reload_offset;
+  logic [3:0] reload_offset;
   logic [2:0] reload_slot;
   logic       load_valid;
   logic [2:0] load_slot;
@@ -193,7 +193,7 @@ module pdec_psum #(
   logic       reload_high;
 
   assign engine_read = writing && loading;
-  assign reload_offset = root_index - 5'd6;
+  assign reload_offset = 4'(root_index - 5'd6);
   assign reload_slot = reload_offset[2:0];
   assign reload_read = root_arrival && root_g && size == 2'd2 && root_index >= 5'd6 && root_index <= 5'd21;
 

@@ -512,7 +512,6 @@ module pdec_sched #(
     if (rst_n) assert (root_valid == root_arrival && (!root_valid || root_word == root_index)) else $error("root word out of step");
 
   // Leaves and sub-code ends
-  logic       leaf_pending;
   logic [2:0] pending_level;
   logic [5:0] unfrozen_count;
   logic [2:0] subcode;
