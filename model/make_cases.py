@@ -275,6 +275,34 @@ def review():
     case.purpose.append("The last three frames use U_s " + " ".join(map(str, counts))
                         + ", so sub-codes 0, 1, 4 and 6 have no CRC and are never pruned.")
 
+    # list-heavy frames
+    # At low Es/N0 all eight slots stay busy, so every slot takes over from
+    # every other and the upper-level sums pass through every pointer.
+    case.mask(0, subcode_mask([41] * 8))
+    case.mask(1, rate_half_mask())
+    for seed in range(800, 804):
+        case.good_frame(1, 1, seed, 2.0)
+        case.good_frame(1, 0, seed, 3.0)
+    for seed in range(810, 814):
+        case.good_frame(2, 1, seed, 2.5)
+        case.good_frame(2, 0, seed, 3.5)
+
+    # The worst mask at Es/N0 2 dB often ranks a candidate of slot 7 fifth at a
+    # leaf followed by a bank-level g. Seeds with the most such leaves.
+    case.mask(0, model.worst_mask(U_MAX))
+    for seed in (846, 858, 867, 868, 876, 879):
+        case.good_frame(2, 0, seed, 2.0)
+
+    # saturated channel of random signs
+    # Nearly every leaf is frozen and contradicts its channel, so the metrics
+    # are near 4,000 when the list fills in the last two sub-codes.
+    case.mask(0, subcode_mask([0, 0, 0, 0, 0, 0, 16, 32]))
+    for seed in range(900, 903):
+        rng = random.Random(seed)
+        llrs = [rng.choice((model.CHANNEL_MIN, model.CHANNEL_MAX)) for _ in range(512)]
+        tag, result = case.frame(2, 0, llr_stream(llrs))
+        case.notes.append(f"  {describe(tag, result)} (saturated random signs, seed {seed})")
+
     # where the model saw reads of inactive banks
     case.purpose += [
         "The model follows every slot's bank pointer for each level and flags a read through a pointer whose",

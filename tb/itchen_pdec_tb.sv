@@ -1328,7 +1328,42 @@ module itchen_pdec_tb;
     // profile above U_max (R5)
     configure(refused, refused + 1);
 
-    // enable, disable, mask write (R7)
+    // stale idle answer (R7)
+    // The round trip started by a CTRL write of 0 has its idle answer on the
+    // way when ENABLE is set and a descriptor makes the core busy. It ends
+    // after ENABLE is cleared again, so its answer must be dropped.
+    bus_write_word(CTRL, 32'h0);
+    wait_idle();
+    clear_streams();
+    llr_limit = 0;
+    add_frame(frame);
+    for (int gap = 0; gap < 6 && desc_index == 0; gap++) begin
+      bus_write_word(CTRL, 32'h0);
+      wait_idle();
+      bus_write_word(CTRL, 32'h0);
+      bus_set(0, CTRL, 1'b1, 32'h1);
+      bus_set(1, CTRL, 1'b1, 32'h0);
+      if (gap == 0)
+        bus_go(2);
+      else begin
+        bus_go(1);
+        repeat (gap) @(negedge hclk);
+        bus_write_word(CTRL, 32'h0);
+      end
+    end
+    if (desc_index == 0)
+      fail("the descriptor was never taken while ENABLE was 1");
+    // A wrongly kept answer shows as IDLE only until the next round trip
+    // answers busy, so STATUS is read back to back.
+    for (int i = 0; i < 16; i++)
+      bus_check(STATUS, 32'h1, "(a descriptor queued after a discarded round trip)");
+    bus_write_word(mask_address(0, 2), ~model_mask[0][2], 1'b1);
+    bus_check(mask_address(0, 2), model_mask[0][2], "(mask write after a discarded round trip)");
+    llr_limit = 1 << 30;
+    bus_write_word(CTRL, 32'h1);
+    wait_streams();
+
+    // enable, disable, mask write
     bus_write_word(CTRL, 32'h0);
     wait_idle();
     clear_streams();
