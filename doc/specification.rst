@@ -491,6 +491,26 @@ registers. The setup uncertainty and 5% OCV derates apply on top.
      - hclk
      - 1,250 ps output delay
      - 1,175 ps from the clock to the port
+   * - West outputs (``llr_ready``, ``desc_ready``, ``core_rst_sync_n``)
+     - core_clk
+     - 750 ps output delay
+     - 462 ps from the clock to the port
+   * - ``out_ready``
+     - core_clk
+     - 500 ps input delay
+     - 712 ps to the output register's load enable
+   * - Scan ports, shift mode
+     - both, 10,000 ps
+     - 4,000 ps input and output delay
+     - 5,962 ps or more
+
+The ready outputs and the synchronized reset feed handshake and reset logic in
+the neighbours, so they get more of the cycle outside the block, while inside
+they leave a register through one AND gate. ``out_ready`` drives the load
+enable of the output register, so it keeps the west inputs' budget. Every
+input is driven by a BUFx4_ASAP7_75t_R and every output sees 4 fF.
+``core_rst_n`` is an asynchronous input and is bounded by one core period to
+the first synchronizer stage, without a hold check.
 
 Every input goes to a register through at most the decode of its own field,
 and every output leaves a register, so these budgets hold with margin. The
