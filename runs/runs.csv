@@ -1,0 +1,10 @@
+run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,utilization_pct,slvt_pct,minutes,result
+1,01_first_synthesis,,,synth,,,,,,,,,0.1,slang stopped at its unroll limit in pdec_psum
+2,01_first_synthesis,102711,218.70 x 145.80,place,,,,,,15222,47.7,,45.7,timing-driven placement; 35 of the minutes in placement
+3,02_placement,83054,218.70 x 145.80,repair,-9.8,-15.5,30.1,,,13868,42.7,3.3,13.0,scan_en net left unbuffered (slew 56 ns)
+4,02_placement,83054,218.70 x 145.80,repair,-9.8,-17.5,28.2,0,,13913,42.7,3.3,9.1,scan_en and test_mode freed for repair
+5,03_floorplan_check,86729,206.55 x 137.70,place,,,,,,14105,49.6,,17.1,ci-flow failed on utilization after the RTL grew
+6,03_floorplan_check,86969,209.79 x 139.86,repair,-0.9,-1.6,30.0,0,,14470,47.9,1.1,21.6,outline derived again; four slew misses up to 10 ps
+7,02_placement,86521,209.79 x 139.86,repair,-1.0,-1.8,31.6,0,,14438,47.9,1.4,20.1,free test_mode let core_rst_n reach llr_ready (-8.5 ps); slew 11 ps over after detailed placement
+8,02_placement,85388,209.79 x 139.86,repair,-0.6,-0.6,27.9,0,,14321,47.3,1.0,26.1,test_mode held for timing repair; slew margin 10%; no slew or capacitance miss
+9,03_floorplan_check,83308,209.79 x 139.86,repair,-0.9,-2.3,26.4,0,,14107,46.8,1.1,21.2,chain ends fixed; utilization below 47% after the RTL shrank
