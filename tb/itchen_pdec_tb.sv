@@ -1426,6 +1426,31 @@ module itchen_pdec_tb;
     bus_write_word(IRQ_PENDING, 32'h7);
     repeat (40) @(negedge hclk);
     bus_check(IRQ_PENDING, 32'h0, "(no second event after a burst)");
+
+    // reconfiguration through a mixed profile (R17)
+    // Profile 1 goes from its upper half unfrozen to 16 unfrozen positions in
+    // every word. Both hold 256, but the words in between reach 384, so every
+    // mask write must be taken and only the enable is checked.
+    begin
+      logic [31:0] upper [16];
+      logic [31:0] spread [16];
+
+      for (int w = 0; w < 16; w++) begin
+        upper[w] = w < 8 ? 32'hffffffff : 32'h0;
+        spread[w] = 32'h55555555;
+      end
+      bus_write_word(CTRL, 32'h0);
+      wait_idle();
+      write_mask(1, upper);
+      bus_write_word(CTRL, 32'h1);
+      bus_check(CTRL, 32'h1, "(enabled with the upper half unfrozen)");
+      bus_write_word(CTRL, 32'h0);
+      wait_idle();
+      write_mask(1, spread);
+      check_counts();
+      bus_write_word(CTRL, 32'h1);
+      bus_check(CTRL, 32'h1, "(enabled after a reconfiguration through a mixed profile)");
+    end
   endtask
 
   // Watchdog
