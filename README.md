@@ -22,16 +22,16 @@ come. The figures below name the run or check that measured them.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 5% OCV | core_clk WNS -0.9 ps, TNS -2.3 ps after placement and repair (ideal clocks) | flow run 9 in runs/runs.csv |
-| Fabric clock | 400 MHz | hclk met, no failing endpoint | flow run 9 |
+| Core clock | 800 MHz at SS, 5% OCV | core_clk WNS -2.7 ps, TNS -9.0 ps after placement and repair (ideal clocks) | flow run 10 in runs/runs.csv |
+| Fabric clock | 400 MHz | hclk met, no failing endpoint | flow run 10 |
 | Decode time, N = 512 | at most 2,400 cycles | 2,400 on the worst mask at U_max (bench_cycles_n512) | `signoff run --only lock,design,bench,goals`: PASS |
 | U_max | at least 256 | 328 | `python3 model/pdec_model.py --umax` |
 | Testbench | self-checking, bit-exact with the model | 9 runs, 13 of 13 bench items pass | same signoff run |
 | Mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `signoff run --only mutants`: PASS |
-| Placed cells | about 50,000 | 89,084 with taps, ties and buffers, at `PES_PER_PATH` = 4 (open) | flow run 9 |
+| Placed cells | about 50,000 | 89,829 with taps, ties and buffers, at `PES_PER_PATH` = 4 (open) | flow run 10 |
 | Utilization at placement | 48% | 48.2% | scripts/check_floorplan.py in CI |
-| Outline | 1.5:1 | core 209.79 x 139.86 um | flow/floorplan.tcl |
-| SLVT share | at most 32% of cells | 1.1% | flow run 9 |
+| Outline | 1.5:1 | core 207.36 x 138.24 um | flow/floorplan.tcl |
+| SLVT share | at most 32% of cells | 0.7% | flow run 10 |
 | Scan | ten chains, eight on core_clk and two on hclk | ten chains stitched by location, 6,620 flops | scripts/check_floorplan.py |
 | Routing, IR drop, DRC, LVS, power, coverage | as specified | not run yet | |
 
