@@ -8,3 +8,4 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 7,02_placement,86521,209.79 x 139.86,repair,-1.0,-1.8,31.6,0,,14438,47.9,1.4,20.1,free test_mode let core_rst_n reach llr_ready (-8.5 ps); slew 11 ps over after detailed placement
 8,02_placement,85388,209.79 x 139.86,repair,-0.6,-0.6,27.9,0,,14321,47.3,1.0,26.1,test_mode held for timing repair; slew margin 10%; no slew or capacitance miss
 9,03_floorplan_check,83308,209.79 x 139.86,repair,-0.9,-2.3,26.4,0,,14107,46.8,1.1,21.2,chain ends fixed; utilization below 47% after the RTL shrank
+10,03_floorplan_check,84088,207.36 x 138.24,repair,-2.7,-9.0,29.5,0,,14221,48.2,0.7,21.0,outline derived again; ci-flow checks pass (check 5.0 min)
