@@ -75,8 +75,10 @@ set by_path [lsort -integer -index 0 $by_path]
 # Two back-to-back pairs on each edge, centred at a third and two thirds of the
 # core width. The left bank of a pair faces west (R0) and the right one east (MY);
 # northern banks are mirrored in y as well.
-set bank_width 8.36
-set bank_height 28.0
+set dbu [$block getDbUnitsPerMicron]
+set bank_master [[lindex $banks 0] getMaster]
+set bank_width [expr {[$bank_master getWidth] / double($dbu)}]
+set bank_height [expr {[$bank_master getHeight] / double($dbu)}]
 set pair_centres [list [expr {$core_left + $core_width / 3.0}] [expr {$core_left + 2.0 * $core_width / 3.0}]]
 foreach entry $by_path {
   lassign $entry path inst
@@ -93,7 +95,8 @@ foreach entry $by_path {
 place_in_core [lindex $channel_buffer 0] $core_left $core_bottom MY
 
 # Commit memory in the south-east corner, pins facing west
-place_in_core [lindex $commit_memory 0] [expr {$core_right - 8.36}] $core_bottom R0
+set commit_width [expr {[[[lindex $commit_memory 0] getMaster] getWidth] / double($dbu)}]
+place_in_core [lindex $commit_memory 0] [expr {$core_right - $commit_width}] $core_bottom R0
 
 # Keep-outs
 # Rows stop 2.16 um (40 sites, 8 rows) short of every macro, which leaves the M4

@@ -3,11 +3,6 @@
 # Signals go west to east through the block, the fabric enters at the north-west
 # corner over the register file, and test and clocks come up from the south between
 # the two southern bank pairs.
-set die [[ord::get_db_block] getDieArea]
-set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set die_width [expr {[$die dx] / double($dbu)}]
-set die_height [expr {[$die dy] / double($dbu)}]
-
 proc port_names {patterns} {
   set names {}
   foreach pattern $patterns {
@@ -25,6 +20,10 @@ proc macro_box {master_name} {
 }
 
 proc um {value} { expr {$value / double([[ord::get_db_block] getDbUnitsPerMicron])} }
+
+set die [[ord::get_db_block] getDieArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
 
 # West: LLR stream and descriptors, above the channel buffer
 set channel_top [um [[lindex [macro_box fakeram7_64x256] 0] yMax]]
