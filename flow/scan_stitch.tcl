@@ -41,6 +41,25 @@ proc first_stage {inst clock} {
   return 0
 }
 
+proc remove_constant_driver {net} {
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm } else { incr loads }
+    }
+    if {$loads || $driver eq ""} return
+    set inst [$driver getInst]
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(TIE|BUF)} $master]} return
+    set input "NULL"
+    if {[string match BUF* $master]} { set input [[$inst findITerm A] getNet] }
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $input
+  }
+}
+
 proc port {name} {
   set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} { error "no port $name" }
@@ -75,16 +94,12 @@ dict for {clock chains} $chains_per_clock {
       }
     }
 
-    # The RTL ties scan_out low; the tie goes and the port joins the last QN.
+    # The RTL ties scan_out low through a buffer; the port joins the last QN and
+    # the tie and buffer go, or the netlist keeps two drivers on the port.
     set scan_out [port "scan_out\[$chain\]"]
     set tied [$scan_out getNet]
     $scan_out connect $previous
-    if {$tied ne "NULL" && [llength [$tied getBTerms]] == 0} {
-      foreach iterm [$tied getITerms] {
-        if {[string match TIE* [[[$iterm getInst] getMaster] getName]]} { odb::dbInst_destroy [$iterm getInst] }
-      }
-      if {[llength [$tied getITerms]] == 0} { odb::dbNet_destroy $tied }
-    }
+    remove_constant_driver $tied
     puts "Scan chain $chain: $clock, [llength $members] flops"
   }
 }
