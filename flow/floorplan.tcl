@@ -16,15 +16,18 @@ link_design itchen_pdec
 # ties are split, and the macros add 3,709.6 um2. At 48% that needs 28,614 um2 of
 # core, and 1.5:1 on the row and site grid (steps of 0.81 by 0.54 um) gives
 # 207.36 by 138.24 um, or 47.9%.
+# The margins round the core are 3.24 um east and west and 2.16 um north and
+# south, so that the die is 1.5:1 too (213.84 by 142.56 um).
 set core_width 207.36
 set core_height 138.24
-set margin 2.16
-set core_left $margin
-set core_bottom $margin
-set core_right [expr {$margin + $core_width}]
-set core_top [expr {$margin + $core_height}]
+set margin_x 3.24
+set margin_y 2.16
+set core_left $margin_x
+set core_bottom $margin_y
+set core_right [expr {$margin_x + $core_width}]
+set core_top [expr {$margin_y + $core_height}]
 initialize_floorplan -site asap7sc7p5t \
-  -die_area [list 0 0 [expr {$core_right + $margin}] [expr {$core_top + $margin}]] \
+  -die_area [list 0 0 [expr {$core_right + $margin_x}] [expr {$core_top + $margin_y}]] \
   -core_area [list $core_left $core_bottom $core_right $core_top]
 source $platform/openRoad/make_tracks.tcl
 

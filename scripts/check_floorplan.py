@@ -55,6 +55,10 @@ core_height = um(core.dy())
 aspect = core_width / core_height
 check("aspect", abs(aspect - TARGET_ASPECT) < 0.01,
       f"core {core_width:.2f} x {core_height:.2f} um, {aspect:.3f}:1")
+die_width = um(die.dx())
+die_height = um(die.dy())
+check("die aspect", abs(die_width / die_height - TARGET_ASPECT) < 0.01,
+      f"die {die_width:.2f} x {die_height:.2f} um, {die_width / die_height:.3f}:1")
 check("settings outline", float(floorplan["core_width"]) == core_width and float(floorplan["core_height"]) == core_height,
       f"flow/floorplan.tcl {floorplan['core_width']} x {floorplan['core_height']} um")
 
