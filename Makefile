@@ -26,13 +26,21 @@ FLOORPLAN_KEY := $(call key,$(SYNTH_KEY),flow/load.tcl flow/floorplan.tcl flow/p
 PDN_KEY := $(call key,$(FLOORPLAN_KEY),flow/pdn.tcl)
 PLACE_KEY := $(call key,$(PDN_KEY),constraints/func.sdc flow/scan_replace.tcl flow/scan_stitch.tcl flow/pins.tcl flow/place.tcl)
 REPAIR_KEY := $(call key,$(PLACE_KEY),flow/repair.tcl flow/report.tcl)
+CTS_KEY := $(call key,$(REPAIR_KEY),constraints/func.sdc flow/corners.tcl flow/cts.tcl)
+ROUTE_KEY := $(call key,$(CTS_KEY),flow/route.tcl)
+DROUTE_KEY := $(call key,$(ROUTE_KEY),flow/droute.tcl)
+GDS_KEY := $(call key,$(DROUTE_KEY),flow/config.mk)
 
-.PHONY: synth floorplan pdn place repair ci-flow clean-flow
+.PHONY: synth floorplan pdn place repair cts route droute gds ci-flow clean-flow
 synth: $(STAMPS)/synth.$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan.$(FLOORPLAN_KEY)
 pdn: $(STAMPS)/pdn.$(PDN_KEY)
 place: $(STAMPS)/place.$(PLACE_KEY)
 repair: $(STAMPS)/repair.$(REPAIR_KEY)
+cts: $(STAMPS)/cts.$(CTS_KEY)
+route: $(STAMPS)/route.$(ROUTE_KEY)
+droute: $(STAMPS)/droute.$(DROUTE_KEY)
+gds: $(STAMPS)/gds.$(GDS_KEY)
 
 # Synthesis
 $(STAMPS)/synth.$(SYNTH_KEY):
@@ -68,6 +76,55 @@ $(STAMPS)/repair.$(REPAIR_KEY): | $(STAMPS)/place.$(PLACE_KEY)
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/repair.tcl 2>&1 | tee $(LOGS)/5_repair.log
 	touch $@
 
+# Clock trees and repair at both corners
+$(STAMPS)/cts.$(CTS_KEY): | $(STAMPS)/repair.$(REPAIR_KEY)
+	rm -f $(STAMPS)/cts.*
+	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/6_cts.log
+	touch $@
+
+# Global routing, repair and fill
+$(STAMPS)/route.$(ROUTE_KEY): | $(STAMPS)/cts.$(CTS_KEY)
+	rm -f $(STAMPS)/route.*
+	$(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/7_route.log
+	touch $@
+
+# Detailed routing
+$(STAMPS)/droute.$(DROUTE_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
+	rm -f $(STAMPS)/droute.*
+	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/8_droute.log
+	touch $@
+
+# GDS
+# KLayout's technology file takes its LEF paths from the DEF's folder, so the
+# run-time copy is written for build/flow. The fakeram views have no layout.
+KLAYOUT_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(ADDITIONAL_LEFS)
+CELL_GDS = $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+$(STAMPS)/gds.$(GDS_KEY): | $(STAMPS)/droute.$(DROUTE_KEY)
+	rm -f $(STAMPS)/gds.*
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $(BUILD)/klayout.lyt \
+	  --lef-files $(KLAYOUT_LEFS) --reference-dir $(abspath $(BUILD))
+	GDS_ALLOW_EMPTY='$(GDS_ALLOW_EMPTY)' klayout -zz -rd design_name=$(DESIGN_NAME) \
+	  -rd in_def=$(BUILD)/8_final.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	  -rd out_file=$(BUILD)/8_final.gds -rd tech_file=$(BUILD)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(LOGS)/9_gds.log
+	! grep -i 'error' $(LOGS)/9_gds.log
+	touch $@
+
+# Hand-off views
+# One session per corner, since a timing model written with several corners
+# loaded takes the slow corner's delays.
+VIEWS_KEY := $(call key,$(DROUTE_KEY),flow/views.tcl constraints/func.sdc constraints/shift.sdc)
+.PHONY: views
+views: $(STAMPS)/views.$(VIEWS_KEY)
+$(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/droute.$(DROUTE_KEY)
+	rm -f $(STAMPS)/views.*
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/10_views_$$corner.log; \
+	done
+	touch $@
+
 # CI part of the flow
 # Any STA warning (a constraint that matches nothing) or check_setup line (an
 # unconstrained endpoint) fails the run.
@@ -98,3 +155,20 @@ bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,goals,mutants --out build/signoff/bench
 
 ci: model-test check-cases bench ci-flow
+
+# Sign-off
+# The command's verdict comes first; our own checks then cover what it does not
+# measure, and their misses stand in signoff/pending as own: rows.
+.PHONY: signoff own-checks scan-flush x-reset
+signoff: gds views
+	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
+	python3 scripts/own_checks.py
+
+own-checks:
+	python3 scripts/own_checks.py
+
+scan-flush:
+	python3 scripts/scan_flush.py $(BUILD)/8_final.v
+
+x-reset:
+	python3 scripts/x_reset.py

@@ -1,0 +1,58 @@
+# Global routing and repair on its parasitics
+
+source flow/corners.tcl
+read_db $::env(BUILD)/6_cts.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set_propagated_clock [all_clocks]
+unset_case_analysis [get_ports scan_en]
+source $platform/setRC.tcl
+
+# Layers
+# Signals use M2 to M7 (M1 only inside cells and for pin access), clocks M4 to M7.
+# M2 and M3 carry most pin access, so they keep more spare tracks for the
+# detailed router.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2 0.4
+set_global_routing_layer_adjustment M3 0.3
+set_global_routing_layer_adjustment M4-M7 0.2
+
+set reports $::env(BUILD)/reports
+file mkdir $reports
+pin_access
+global_route -congestion_iterations 100 -verbose -congestion_report_file $reports/7_congestion.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# Repair
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* DFFASRHQN* DFFL* SDFL* DHL* DLL*}
+unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
+repair_design -slew_margin 5 -cap_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+check_placement -verbose
+
+# Fill
+# Every row is filled, decaps first, ahead of detailed routing, since decaps
+# placed among routed wires can break spacing rules.
+filler_placement {DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+check_placement -verbose
+global_connect
+write_db $::env(BUILD)/7_grt.odb
