@@ -63,7 +63,9 @@
       "+test=ahb",
       "+test=review",
       "+test=errors",
-      "+test=umax"
+      "+test=umax",
+      "+test=stall",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

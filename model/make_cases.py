@@ -341,6 +341,34 @@ def errors():
     return case
 
 
+def output_slots(frozen, size, llrs):
+    """The slot that the output path held at the end of every sub-code."""
+    decoder = model.Decoder(frozen, size)
+    decoded = decoder.run(llrs)
+    slots = [decoded.best_slot]
+    for commit in reversed(decoder.commits[1:]):
+        slots.insert(0, commit[slots[0]][1])
+    return slots
+
+
+def corners():
+    case = CaseFile("corners", [
+        "N = 512 frames whose output path held slot 7 at the end of sub-code 2 and has a nonzero x_0, so",
+        "that the first half of the root g needs the last entry of the buffer that keeps x_0 ^ x_1.",
+        "Each seed is the next from a fixed start with that property."], 0xa0)
+    case.mask(0, model.worst_mask(U_MAX))
+    case.mask(1, rate_half_mask())
+    for profile, count in ((0, 3), (1, 2)):
+        frozen = case.profiles[profile]
+        seed = 999
+        for _ in range(count):
+            seed = find_seed(frozen, 512, FAILURE_SNR, seed + 1,
+                             lambda decoded, u, llrs: decoded.words[0] != 0
+                             and output_slots(frozen, 512, llrs)[2] == 7)
+            case.good_frame(2, profile, seed, FAILURE_SNR, ", output path in slot 7 at the end of sub-code 2")
+    return case
+
+
 def umax():
     case = CaseFile("umax", [
         f"The worst mask at U_max = {U_MAX} ({U_MAX_CYCLES} cycles at N = 512), and the worst mask at",
@@ -356,7 +384,7 @@ def umax():
 def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
-    for build in (workload, mixed, review, errors, umax):
+    for build in (workload, mixed, review, errors, umax, corners):
         case = build()
         path = case.write()
         print(f"{path.relative_to(CASE_DIR.parent.parent)}: {path.stat().st_size} bytes, "

@@ -267,3 +267,22 @@ def test_case_file_matches_model(path):
             assert [beat[2] for beat in frame.outputs] == frame.transmitted
         frames += 1
     assert frames > 0
+
+
+def test_corner_frames_leave_slot_seven():
+    import make_cases
+
+    profiles = [None, None]
+    frames = 0
+    for record in model.read_cases(CASE_DIR / "corners.txt"):
+        if record[0] == "M":
+            profiles[record[1]] = record[2]
+        if record[0] != "F":
+            continue
+        frame = record[1]
+        frozen = profiles[frame.profile][:512]
+        channel = [llr for beat in frame.llr_beats for llr in model.unpack_beat(beat)]
+        assert make_cases.output_slots(frozen, 512, channel)[2] == 7
+        assert frame.outputs[0][2] != 0
+        frames += 1
+    assert frames == 5

@@ -19,6 +19,7 @@ module itchen_pdec_tb;
   localparam int READY_TOGGLE = 1;
   localparam int READY_RANDOM = 2;
   localparam int READY_NEVER  = 3;
+  localparam int READY_STALL  = 4;
 
   localparam int CYCLE_BOUND = 2400;
 
@@ -556,6 +557,7 @@ module itchen_pdec_tb;
       READY_ALWAYS: out_ready = 1'b1;
       READY_TOGGLE: out_ready = !out_ready;
       READY_RANDOM: out_ready = $urandom_range(99) < ready_percent;
+      READY_STALL:  out_ready = core_cycle % 1024 >= 960;
       default:      out_ready = 1'b0;
     endcase
 
@@ -1023,6 +1025,20 @@ module itchen_pdec_tb;
     run_cases(1'b0);
   endtask
 
+  // The sink stalls for long stretches, so the traceback is often still
+  // reading a frame when the next one ends its first sub-code, and the
+  // sequencer must hold its whole pipeline there.
+  task automatic run_stall();
+    load_cases("mixed.txt");
+    ready_mode = READY_STALL;
+    run_cases(1'b0);
+  endtask
+
+  task automatic run_corners();
+    load_cases("corners.txt");
+    run_cases(1'b1);
+  endtask
+
   task automatic run_review();
     load_cases("review.txt");
     run_cases(1'b1);
@@ -1144,6 +1160,68 @@ module itchen_pdec_tb;
     repeat (100) @(negedge hclk);
     bus_check(IRQ_PENDING, 32'h0, "(after a core reset alone, R8)");
     irq_held_low = 1'b0;
+
+    // test mode
+    check_test_mode_reset();
+    configure(0, group_masks_end);
+    clear_streams();
+    add_frame(big);
+    wait_streams();
+    if (done_entry.size() != 1)
+      fail("no frame decoded after the reset in test mode");
+  endtask
+
+  // In test mode core_rst_sync_n follows core_rst_n without a clock edge. The
+  // core is out of reset in test mode only between two core_clk edges, so it
+  // never runs with its clock gates forced open.
+  task automatic check_test_mode_reset();
+    logic [31:0] value;
+
+    @(negedge core_clk);
+    test_mode = 1'b1;
+    #(0.05 * core_period_ns);
+    if (!core_rst_sync_n)
+      fail("core_rst_sync_n fell when test_mode rose");
+    core_rst_n = 1'b0;
+    #(0.05 * core_period_ns);
+    if (core_rst_sync_n)
+      fail("core_rst_sync_n did not follow core_rst_n low in test mode");
+
+    repeat (4) @(negedge core_clk);
+    core_rst_n = 1'b1;
+    #(0.05 * core_period_ns);
+    if (!core_rst_sync_n)
+      fail("core_rst_sync_n did not follow core_rst_n high in test mode");
+    core_rst_n = 1'b0;
+    #(0.05 * core_period_ns);
+    if (core_rst_sync_n)
+      fail("core_rst_sync_n did not follow core_rst_n low again in test mode");
+
+    // back to the synchronizer, which has only seen the reset
+    test_mode = 1'b0;
+    #(0.05 * core_period_ns);
+    if (core_rst_sync_n)
+      fail("core_rst_sync_n high when test_mode fell during a reset");
+
+    // Test mode has also clocked the mask words, which leaves them out of step
+    // with their unfrozen counts, so the fabric is reset too.
+    @(negedge hclk);
+    hresetn = 1'b0;
+    model_fabric_reset();
+    repeat (4) @(negedge hclk);
+    hresetn = 1'b1;
+    check_counts();
+
+    repeat (2) @(negedge core_clk);
+    #(0.37 * core_period_ns);
+    core_rst_n = 1'b1;
+    check_sync_edges(1'b1);
+    for (int i = 0; i < 20; i++) begin
+      bus_read_word(STATUS, value);
+      if (value[0])
+        return;
+    end
+    fail("STATUS.CORE_READY not set after the reset in test mode");
   endtask
 
   task automatic run_fabric_reset();
@@ -1475,7 +1553,7 @@ module itchen_pdec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     if (!(test_name inside {"workload", "mixed", "backpressure", "core_reset", "fabric_reset", "ahb", "review",
-                            "errors", "umax"})) begin
+                            "errors", "umax", "stall", "corners"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -1557,6 +1635,22 @@ module itchen_pdec_tb;
     wait (started);
     if (test_name == "umax") begin
       run_umax();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "stall") begin
+      run_stall();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "corners") begin
+      run_corners();
       finished = 1'b1;
     end
   end
