@@ -98,6 +98,34 @@ and ``scan_en`` = 1 and runs both clocks at 100 MHz. ``test_mode`` bypasses
 the core reset synchronizer and opens every clock gate. In functional mode
 both must be tied to 0.
 
+Because ``test_mode`` opens the clock gates of the mask words too, they take
+whatever the bus drives while it is high. After test mode the SoC must assert
+``hresetn`` and load both profiles again, or PROFILE_COUNT and MASK_LOADED no
+longer describe the mask bits.
+
+The chains as stitched in the final layout are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flops each
+   * - 0
+     - ``core_clk``
+     - 678
+   * - 1 to 7
+     - ``core_clk``
+     - 679
+   * - 8
+     - ``hclk``
+     - 594
+   * - 9
+     - ``hclk``
+     - 595
+
+A chain of n flops inverts when n is odd.
+
 Power
 -----
 

@@ -525,6 +525,12 @@ over the core area. The macros take 3,709.6 um2 by their LEF outlines (eight
 64x64 banks at 8.36 by 28.0 um, the 128x64 commit memory at 8.36 by 33.6 um
 and the 64x256 channel buffer at 33.25 by 46.8 um).
 
+Synthesis gives 10,025 um2 of standard cells once the flops have scan, so 48%
+needs 28,614 um2 of core. On the row and site grid the core is 207.36 by
+138.24 um (47.9%). The core keeps 3.24 um to the die edge at the east and west
+and 2.16 um at the north and south, so that the die is 1.5:1 as well, at 213.84
+by 142.56 um (30,485 um2).
+
 ::
 
      north:  AHB pins (west half)             LLR banks 4-7 (two back-to-back pairs)
@@ -545,6 +551,41 @@ sits next to its own path's PE array. The commit memory sits in the south-east
 corner with its pins facing west. Every macro keeps the R0, MY, MX or R180
 orientation, because its pins are on M4 along one edge. The crossbars and the
 survivor logic share the centre band, which is where congestion is expected.
+
+Clock trees
+-----------
+
+Each clock has its own tree of LVT buffers (BUFx4, BUFx8 and BUFx12, with a
+BUFx12 at the root), built by OpenROAD after placement and repair. The trees
+are routed on M4 to M7 and are estimated at M5's resistance while they are
+built, which is about 19 ohm/um against the platform's default of 51. Every
+clock gate is a sink of the upper tree and drives a tree of its own.
+
+The SRAM clock pins are taken off their nets before the tree is built and are
+hung on the register tree afterwards. Each pin gets a buffer of its own beside
+it, fed from the input of the nearest buffer that drives registers on the same
+clock net, so the SRAM is clocked together with the registers around it. Left
+on the net, the macros get a tree of their own that clocks them ahead of the
+registers, and every SRAM input then needs hold buffers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, at SS with propagated clocks
+     - Target
+   * - Spread of register clock arrivals, per clock (each arrival taken midway
+       between its early and late values)
+     - at most 60 ps
+   * - SRAM clock pin against the clock's mean register arrival
+     - within 50 ps
+   * - Insertion delay (mean register arrival)
+     - reported only, since port budgets count from it
+
+Hold is repaired after the tree with a margin of 15 ps at SS and FF together,
+and again after global routing with 10 ps, using the HB delay cells. The SRAM
+inputs need 50 ps of hold by their Liberty views, which is most of the repair.
+The scan enable is left free in the flow so that the scan links get their hold
+repair, and the sign-off modes hold it again.
 
 Unit interfaces
 ---------------
@@ -747,3 +788,13 @@ Wrappers
    * - ``pdec_reset_sync``
      - ``clk``, ``rst_in_n``, ``test_mode``, ``rst_n``
      - two flops without reset; ``test_mode`` selects ``rst_in_n`` directly
+
+RTL freeze
+----------
+
+The RTL is frozen. The first full pass through clock trees, routing and the
+complete sign-off run asked for no RTL change: the coverage runs reached every
+line and branch but one unreachable default arm, and each surviving mutant
+is explained in the run record of the first full pass. From here on an RTL change needs a reason
+from a report, a review or a failing test, and that reason is recorded in the
+design review. The outline (die 213.84 by 142.56 um) is fixed with the RTL.

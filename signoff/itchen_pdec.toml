@@ -1,4 +1,4 @@
-include = "signoff/itchen_pdec.limits.toml"
+include = ["signoff/itchen_pdec.limits.toml", "signoff/coverage.toml"]
 design = "design.json"
 
 [[mode]]
@@ -26,6 +26,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after placement, so the RTL ties scan_out low and leaves scan_in unread"
+
+[files]
+synth = "build/flow/1_synth.v"
+odb = "build/flow/8_final.odb"
+gds = "build/flow/8_final.gds"
 
 [power]
 workload = "test=workload"
@@ -71,3 +76,33 @@ output_ns = [0.0, 4.0]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+# Crossings between core_clk and hclk, and the core reset
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["reset_sync.meta"]
+modes = ["func"]
+reason = "core_rst_n is asserted asynchronously and released through the two-flop reset synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.enable", "regs.profile_ok", "regs.idle_request", "reset_sync.held"]
+reason = "levels that each cross alone through a two-flop synchronizer: ENABLE, the per-profile loaded flags, the idle request and the core's reset state"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["regs.idle_ack", "regs.idle_answer", "regs.event_request", "regs.event_ack", "regs.event_bits"]
+reason = "four-phase handshakes; the idle answer and the event bits are held from before the request is raised until its acknowledge returns"
+
+[[crossing]]
+scheme = "static"
+from = ["regs.profile[*].word[*].stored"]
+to = ["sched.frozen"]
+reason = "mask words are written only while ENABLE is 0 and the core has answered an idle round trip, and ENABLE reaches the core through its synchronizer after the last write"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["htrans[0]"]
+reason = "the slave treats SEQ and NONSEQ alike, so only htrans[1] marks a transfer"
