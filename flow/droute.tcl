@@ -21,4 +21,4 @@ global_connect
 
 write_db $::env(BUILD)/8_final.odb
 write_def $::env(BUILD)/8_final.def
-write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $::env(BUILD)/8_final.v
+write_verilog -remove_cells {TAPCELL_ASAP7_75t_* DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*} $::env(BUILD)/8_final.v

@@ -42,6 +42,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/7_congestion_repair_timing.rpt
 
+# Setup repair can leave slew misses where it removed buffers, so the design
+# rules are repaired once more.
+estimate_parasitics -global_routing
+repair_design -slew_margin 5 -cap_margin 5
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/7_congestion_final.rpt
+
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -52,7 +60,12 @@ check_placement -verbose
 # Fill
 # Every row is filled, decaps first, ahead of detailed routing, since decaps
 # placed among routed wires can break spacing rules.
-filler_placement {DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+# Each Vt has its own implant, so each gets fill of its own flavour.
+set fill_cells {}
+foreach vt {R L SL} {
+  foreach cell {DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} { lappend fill_cells ${cell}_ASAP7_75t_$vt }
+}
+filler_placement $fill_cells
 check_placement -verbose
 global_connect
 write_db $::env(BUILD)/7_grt.odb

@@ -44,7 +44,7 @@ write_timing_model -library_name itchen_pdec_$process $views/itchen_pdec_$proces
 
 if {$process eq "TT"} {
   write_abstract_lef -bloat_occupied_layers $views/itchen_pdec.lef
-  write_verilog -remove_cells {TAPCELL_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R} $views/itchen_pdec.v
+  write_verilog -remove_cells {TAPCELL_ASAP7_75t_* DECAPx*_ASAP7_75t_* FILLER*_ASAP7_75t_*} $views/itchen_pdec.v
   file copy -force constraints/func.sdc $views/itchen_pdec_func.sdc
   file copy -force constraints/shift.sdc $views/itchen_pdec_shift.sdc
 }
