@@ -154,7 +154,7 @@ check-cases: cases
 bench:
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) --only lock,design,bench,goals,mutants --out build/signoff/bench
 
-ci: model-test check-cases bench ci-flow
+ci: model-test check-cases bench x-reset ci-flow
 
 # Sign-off
 # The command's verdict comes first; our own checks then cover what it does not
