@@ -10,8 +10,6 @@ set reports $::env(BUILD)/reports
 file mkdir $reports
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route \
-  -bottom_routing_layer M2 \
-  -top_routing_layer M7 \
   -output_drc $reports/8_route_drc.rpt \
   -droute_end_iter 64 \
   -verbose 1
