@@ -125,6 +125,11 @@ $(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/droute.$(DROUTE_KEY)
 	done
 	touch $@
 
+# Pictures of the routed block
+.PHONY: pictures
+pictures: | $(STAMPS)/droute.$(DROUTE_KEY)
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/pictures.tcl 2>&1 | tee $(LOGS)/9_pictures.log
+
 # CI part of the flow
 # Any STA warning (a constraint that matches nothing) or check_setup line (an
 # unconstrained endpoint) fails the run.
@@ -160,7 +165,7 @@ ci: model-test check-cases bench x-reset ci-flow
 # The command's verdict comes first; our own checks then cover what it does not
 # measure, and their misses stand in signoff/pending as own: rows.
 .PHONY: signoff own-checks scan-flush x-reset
-signoff: gds views
+signoff: gds views pictures
 	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES)
 	python3 scripts/own_checks.py
 
