@@ -1,6 +1,6 @@
 # Pictures of the routed block for the run records
 
-read_db $::env(BUILD)/9_eco.odb
+read_db $::env(BUILD)/8_final.odb
 set reports $::env(BUILD)/reports
 file mkdir $reports
 
@@ -9,5 +9,5 @@ set options {}
 foreach option {{Nets/Power false} {Nets/Ground false} {Instances/Physical/Fill\ cell false}} {
   lappend options -display_option $option
 }
-save_image -width 900 {*}$options $reports/9_routed_900.png
-save_image -width 1600 {*}$options $reports/9_routed.png
+save_image -width 900 {*}$options $reports/8_routed_900.png
+save_image -width 1600 {*}$options $reports/8_routed.png

@@ -9,3 +9,11 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 8,02_placement,85388,209.79 x 139.86,repair,-0.6,-0.6,27.9,0,,14321,47.3,1.0,26.1,test_mode held for timing repair; slew margin 10%; no slew or capacitance miss
 9,03_floorplan_check,83308,209.79 x 139.86,repair,-0.9,-2.3,26.4,0,,14107,46.8,1.1,21.2,chain ends fixed; utilization below 47% after the RTL shrank
 10,03_floorplan_check,84088,207.36 x 138.24,repair,-2.7,-9.0,29.5,0,,14221,48.2,0.7,21.0,outline derived again; ci-flow checks pass (check 5.0 min)
+11,04_first_full_pass,89353,207.36 x 138.24,cts,9.1,0.0,14.0,,,,48.2,1.0,16.0,first tree on the run 10 placement; superseded by the scan_out fix
+12,04_first_full_pass,89543,207.36 x 138.24,route,-25.2,-480.1,10.0,0,,,,,50.0,trial on run 11: global route 0 overflow; stopped at filler placement (DPL-0050)
+13,04_first_full_pass,86183,207.36 x 138.24,repair,0.0,0.0,,0,,,48.2,0.8,15.0,scan_out tie removed; die 213.84 x 142.56 (1.5:1)
+14,04_first_full_pass,89353,207.36 x 138.24,cts,8.4,0.0,14.8,,,,,1.0,11.0,core_clk register spread 46.6 ps; SRAM pins within 42.9 ps of the register mean
+15,04_first_full_pass,89639,207.36 x 138.24,route,-0.9,-0.9,10.2,0,,,,1.3,27.0,global route from -116.2 ps before repair
+16,04_first_full_pass,89639,207.36 x 138.24,droute,,,,0,0,14230,,1.3,74.0,0 router violations after 8 iterations; 0 antenna violations; GDS streamed
+17,04_first_full_pass,89872,207.36 x 138.24,eco,20.1,0.0,10.0,,,,,,39.0,repair on extracted parasitics from -78.8 ps; 931 cells changed; stopped in detailed routing (3.78 million violations)
+18,04_first_full_pass,89639,207.36 x 138.24,signoff,-78.8,-6557.7,-8.8,0,0,10866,51.2,1.3,31.0,whole sign-off run on run 16: SIGNOFF OPEN with the items in signoff/pending

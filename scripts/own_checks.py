@@ -11,12 +11,12 @@ SPEF = f"{BUILD}/views/itchen_pdec_SS.spef"
 
 CHECKS = {
     "floorplan": ["openroad", "-python", "-exit", "scripts/check_floorplan.py", f"{BUILD}/4_place.odb"],
-    "layout": ["openroad", "-python", "-exit", "scripts/check_layout.py", f"{BUILD}/9_eco.odb"],
+    "layout": ["openroad", "-python", "-exit", "scripts/check_layout.py", f"{BUILD}/8_final.odb"],
     "clocks": ["openroad", "-no_init", "-exit", "-threads", "4", "scripts/check_clocks.tcl"],
-    "scan_flush": ["python3", "scripts/scan_flush.py", f"{BUILD}/9_eco.v"],
+    "scan_flush": ["python3", "scripts/scan_flush.py", f"{BUILD}/8_final.v"],
     "x_reset": ["python3", "scripts/x_reset.py"],
 }
-ENVIRONMENT = {"clocks": {"DB": f"{BUILD}/9_eco.odb", "SPEF": SPEF}}
+ENVIRONMENT = {"clocks": {"DB": f"{BUILD}/8_final.odb", "SPEF": SPEF}}
 
 
 def item_name(text):

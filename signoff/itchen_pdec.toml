@@ -29,8 +29,8 @@ reason = "the scan chains are stitched after placement, so the RTL ties scan_out
 
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/9_eco.odb"
-gds = "build/flow/9_eco.gds"
+odb = "build/flow/8_final.odb"
+gds = "build/flow/8_final.gds"
 
 [power]
 workload = "test=workload"

@@ -14,32 +14,63 @@ design review in [doc/design_review.rst](doc/design_review.rst).
 
 ## Status
 
-![Placed layout](runs/placed_layout.png)
+![Routed layout](runs/routed_layout.png)
 
-The block is not signed off. The trial netlist is placed and meets its
-placed timing. Clock trees, routing and the full sign-off run are still to
-come. The figures below name the run or check that measured them.
+The block is not signed off. The RTL is frozen (see the specification's RTL
+freeze section), and the first full pass has been taken to GDS and through
+the whole sign-off run in both modes. The sign-off command says SIGNOFF
+OPEN: every check passes except those listed in signoff/pending, which are
+open with their figures. The figures below name the run or check that
+measured them. Flow runs are numbered in runs/runs.csv, and the sign-off
+figures are recorded in runs/signoff.csv.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock | 800 MHz at SS, 5% OCV | core_clk WNS -2.7 ps, TNS -9.0 ps after placement and repair (ideal clocks) | flow run 10 in runs/runs.csv |
-| Fabric clock | 400 MHz | hclk met, no failing endpoint | flow run 10 |
-| Decode time, N = 512 | at most 2,400 cycles | 2,400 on the worst mask at U_max (bench_cycles_n512) | `signoff run --only lock,design,bench,goals`: PASS |
-| U_max | at least 256 | 328 | `python3 model/pdec_model.py --umax` |
-| Testbench | self-checking, bit-exact with the model | 9 runs, 13 of 13 bench items pass | same signoff run |
-| Mutants | 26 of 30, 14 of 20 | 26 of 30, 14 of 20 | `signoff run --only mutants`: PASS |
-| Placed cells | about 50,000 | 89,829 with taps, ties and buffers, at `PES_PER_PATH` = 4 (open) | flow run 10 |
-| Utilization at placement | 48% | 48.2% | scripts/check_floorplan.py in CI |
-| Outline | 1.5:1 | core 207.36 x 138.24 um | flow/floorplan.tcl |
-| SLVT share | at most 32% of cells | 0.7% | flow run 10 |
-| Scan | ten chains, eight on core_clk and two on hclk | ten chains stitched by location, 6,620 flops | scripts/check_floorplan.py |
-| Routing, IR drop, DRC, LVS, power, coverage | as specified | not run yet | |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, ir and rtl open, every other check passes | `make signoff`, run 18 |
+| Core clock | 800 MHz at SS, 5% OCV | setup WNS -78.8 ps, TNS -6.56 ns (297 endpoints) in func at SS; TT +166.3 ps, FF +239.1 ps (open) | sign-off slack, run 18 |
+| Hold | met at FF and SS | -8.8 ps at FF in both modes, 34 scan links (open); +5.6 ps or better at SS and TT | sign-off slack, run 18 |
+| Fabric clock | 400 MHz | met at every corner | sign-off slack, run 18 |
+| Shift mode | 100 MHz | setup +1,470 ps at SS; hold as above | sign-off slack, run 18 |
+| Slew and capacitance | Liberty limits | 403 pins over 320 ps at SS (worst 383 ps), one pin 0.2 fF over at FF (open) | sign-off electrical, run 18 |
+| Decode time, N = 512 | at most 2,400 cycles | 2,400 on the worst mask at U_max | bench_cycles_n512, run 18 |
+| Testbench | self-checking, bit-exact with the model | 11 runs pass on RTL, and on the synthesised and final netlists from four starts each | sign-off bench and gatesim, run 18 |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason | sign-off coverage, run 18 |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30, 15 of 20 | sign-off mutants, run 18 |
+| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl open (register names of the synthesised netlist) | sign-off equiv and rtl, run 18 |
+| Routing | M1 to M7, supplies on M8 and M9 | 0 overflow, 0 router violations, 810,151 um of wire | runs 15 and 16 |
+| DRC, LVS | clean | 0 markers outside the stock rules, LVS passes | sign-off drc and lvs, run 18 |
+| Power | from the bench's workload | 77.3 mW, 66.8 mW of it in the SRAMs | sign-off power, run 18 |
+| Static IR drop | at most 3% per rail | 3.18% on VDD (open), VSS within | sign-off ir, run 18 |
+| Outline | 1.5:1 | die 213.84 x 142.56 um (30,485 um2), core 207.36 x 138.24 um | scripts/check_layout.py |
+| Utilization at placement | 48% | 48.2% | scripts/check_floorplan.py |
+| SLVT share | at most 32% of cells | 1.3% (RVT 72.8%, LVT 25.9%) | scripts/check_layout.py on run 16 |
+| Placed cells | about 50,000 | 89,639 at `PES_PER_PATH` = 4 (open) | scripts/check_layout.py on run 16 |
+| Clock skew | registers within 60 ps, SRAM pins within 50 ps of their mean | after the tree 46.6 and 42.9 ps; with extracted wires 103.5 and 62.3 ps (open) | scripts/check_clocks.tcl, runs 14 and 16 |
+| Scan | ten chains, eight on core_clk and two on hclk | 6,620 flops in ten chains, each flushed in simulation | scripts/scan_flush.py on run 16 |
+| Reset | no control output unknown after reset | met in a four-state Icarus run | scripts/x_reset.py |
 
 `PES_PER_PATH` is 4 because it is the only value that meets the 2,400-cycle
 bound. At 2 the tree alone costs 2,368 cycles, while the PEs are only about an
 eighth of the cells. The placed count is therefore well above the planned
 50,000 and stays open against the plan. It is below the 100,000 cells that
 the limits allow for synthesis.
+
+### Open items
+
+- Setup at SS misses by 78.8 ps, hold at FF by 8.8 ps, and 403 pins break the
+  slew limit. All three come from the extracted wires being slower than
+  global routing estimated, and from the partial-sum registers' clock branch,
+  which is about 70 ps late once routed. Repair on the extracted parasitics
+  fixes them before rerouting (make eco), but the ECO's detailed routing
+  routes every net again and does not converge yet.
+- Static IR drop is 3.18% against 3% at LLR bank 0. The macro grid over the
+  banks needs denser straps.
+- The rtl comparison fails already on the synthesised netlist, because ORFS's
+  synthesis names the bits of unpacked arrays differently from the RTL.
+  Netlist-to-netlist equivalence and every gate-level run pass.
+- The placed count is 1.8 times the planned 50,000 cells.
+- The surviving mutants and the reasons no test at the ports reaches them are
+  in the run record of the first full pass.
 
 ## Repository
 
@@ -70,10 +101,30 @@ The test command, which CI runs, is:
 
 It runs the model's self-checks, checks that the committed cases are what the
 model writes, runs `signoff run signoff/itchen_pdec.toml --only
-lock,design,bench`, takes the flow through global placement, runs `signoff run
---early` on the placed database and holds it to the floorplan targets with
+lock,design,bench,goals,mutants`, runs the four-state reset check in Icarus,
+takes the flow through global placement, runs `signoff run --early` on the
+placed database and holds it to the floorplan targets with
 scripts/check_floorplan.py.
 
-Other targets: `make cases` rewrites tests/cases/, `make synth`, `make
-floorplan`, `make pdn` and `make place` run the flow stage by stage into
-build/.
+The whole block is built and judged by:
+
+    make signoff
+
+It runs every flow stage that is not up to date (synthesis, floorplan, power
+grid, placement with scan, repair, clock trees, global and detailed routing,
+GDS), writes the hand-off views (SPEF and a timing model at SS, TT and FF,
+abstract LEF, netlist and SDC, in build/flow/views), then runs the whole
+`signoff run` and our own checks (scripts/own_checks.py). Our own checks
+cover what the command does not measure: the floorplan and outline, the Vt
+mix, the cell count, clock skew and insertion, a scan flush through every
+chain of the final netlist and the four-state reset run. Their misses stand
+in signoff/pending as `own:` rows. On 8 threads the flow takes about two and a
+half hours from a clean checkout, detailed routing 74 minutes of it, and
+the sign-off run about 30 minutes.
+
+Each stage is keyed on the content of its scripts and inputs, so editing a
+script reruns that stage and the ones after it. `make synth`, `floorplan`,
+`pdn`, `place`, `repair`, `cts`, `route`, `droute`, `gds`, `views` and
+`pictures` run the flow up to that point. `make eco` repairs the routed block
+on its extracted parasitics, but its rerouting does not work yet, so it is
+not part of `make signoff`. `make cases` rewrites tests/cases/.
