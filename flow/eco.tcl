@@ -74,6 +74,13 @@ check_placement -verbose
 global_connect
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
 
+# Guides of untouched nets go, so that the router keeps their wires and
+# routes only the changed nets.
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [dict exists $nets [$net getName]]} continue
+  $net clearGuides
+}
+
 # Routing
 detailed_route \
   -output_drc $reports/9_eco_drc.rpt \

@@ -213,10 +213,15 @@ routed every net again over the existing wires::
 
     Completing 90% with 3781336 violations.
 
-The run was stopped there. The ECO needs either every signal wire taken out,
-keeping the guides, at the cost of a full detailed route (74 minutes), or a
-detailed route that keeps the wires of untouched nets. Until then make
-signoff stops at the routed database, and the ECO stage stays outside it.
+The run was stopped there. A second run (run 19) cleared the guides of every
+untouched net after the incremental global route, so that only the 2,257
+changed nets had guides. The router's data then held guides for those nets
+alone (10,668 M1 guide shapes against 270,329), but its first iteration still
+reached 1,714,879 violations by 30% and was stopped too. The ECO needs either
+every signal wire taken out, keeping the guides, at the cost of a full
+detailed route (74 minutes), or a detailed route that keeps the wires of
+untouched nets as they are. Until then make signoff stops at the routed
+database, and the ECO stage stays outside it.
 
 Coverage and mutants
 --------------------

@@ -17,3 +17,4 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 16,04_first_full_pass,89639,207.36 x 138.24,droute,,,,0,0,14230,,1.3,74.0,0 router violations after 8 iterations; 0 antenna violations; GDS streamed
 17,04_first_full_pass,89872,207.36 x 138.24,eco,20.1,0.0,10.0,,,,,,39.0,repair on extracted parasitics from -78.8 ps; 931 cells changed; stopped in detailed routing (3.78 million violations)
 18,04_first_full_pass,89639,207.36 x 138.24,signoff,-78.8,-6557.7,-8.8,0,0,10866,51.2,1.3,31.0,whole sign-off run on run 16: SIGNOFF OPEN with the items in signoff/pending
+19,04_first_full_pass,89872,207.36 x 138.24,eco,20.1,0.0,10.0,,,,,,30.0,as run 17 with the guides of untouched nets cleared; stopped at 1.71 million violations in the first routing iteration

@@ -29,7 +29,7 @@ figures are recorded in runs/signoff.csv.
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, ir and rtl open, every other check passes | `make signoff`, run 18 |
 | Core clock | 800 MHz at SS, 5% OCV | setup WNS -78.8 ps, TNS -6.56 ns (297 endpoints) in func at SS; TT +166.3 ps, FF +239.1 ps (open) | sign-off slack, run 18 |
 | Hold | met at FF and SS | -8.8 ps at FF in both modes, 34 scan links (open); +5.6 ps or better at SS and TT | sign-off slack, run 18 |
-| Fabric clock | 400 MHz | met at every corner | sign-off slack, run 18 |
+| Fabric clock | 400 MHz | hclk setup +68.5 ps at SS, hold +11.4 ps at FF | sign-off slack, run 18 |
 | Shift mode | 100 MHz | setup +1,470 ps at SS; hold as above | sign-off slack, run 18 |
 | Slew and capacitance | Liberty limits | 403 pins over 320 ps at SS (worst 383 ps), one pin 0.2 fF over at FF (open) | sign-off electrical, run 18 |
 | Decode time, N = 512 | at most 2,400 cycles | 2,400 on the worst mask at U_max | bench_cycles_n512, run 18 |
