@@ -22,11 +22,14 @@ the whole sign-off run in both modes. The sign-off command says SIGNOFF
 OPEN: every check passes except those listed in signoff/pending, which are
 open with their figures. The figures below name the run or check that
 measured them. Flow runs are numbered in runs/runs.csv, and the sign-off
-figures are recorded in runs/signoff.csv.
+figures are recorded in runs/signoff.csv. Runs 13 to 18 were built from the
+RTL and flow scripts of commit 795f39f, which later commits leave unchanged
+up to the routed database (every stage key still matches), and run 18 judged
+them with the sign-off configuration and open items of commit bb4bdff.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, ir and rtl open, every other check passes | `make signoff`, run 18 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN: slack, electrical, ir and rtl open, every other check passes | `signoff run signoff/itchen_pdec.toml`, run 18 |
 | Core clock | 800 MHz at SS, 5% OCV | setup WNS -78.8 ps, TNS -6.56 ns (297 endpoints) in func at SS; TT +166.3 ps, FF +239.1 ps (open) | sign-off slack, run 18 |
 | Hold | met at FF and SS | -8.8 ps at FF in both modes, 34 scan links (open); +5.6 ps or better at SS and TT | sign-off slack, run 18 |
 | Fabric clock | 400 MHz | hclk setup +68.5 ps at SS, hold +11.4 ps at FF | sign-off slack, run 18 |
