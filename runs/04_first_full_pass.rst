@@ -2,13 +2,13 @@ First full pass to GDS and the whole sign-off run
 ================================================
 
 This pass took the trial netlist through clock trees, routing, fill and GDS,
-and ran every sign-off check in both modes. Runs 11 to 15 in runs.csv are its
+and ran every sign-off check in both modes. Runs 11 to 19 in runs.csv are its
 flow runs.
 
 Two drivers on every scan output
 --------------------------------
 
-A crossings and structure run on the placed database (run 11) failed on
+A crossings and structure run on the placed database of run 10 failed on
 ``drivers``::
 
     fail drivers: 10 nets with drivers that can fight not listed under
@@ -36,14 +36,20 @@ Clock trees
 
 The ten SRAMs have 19 clock pins. They are taken off their nets before the
 tree is built and hung on the register tree afterwards, each through a buffer
-of its own. The first tree run (run 12) showed why. Without this, the builder
-puts clock gates and macros on a separate macro tree and balances it against
-the registers with delay buffers. With it, the fast-corner hold check on the
-channel buffer's write data compares a launch at 185 ps against a capture at
-212 ps, and the 50 ps hold time of the fakeram view is then met with one HB4
-delay cell.
+of its own. The tree builder puts every sink that is not a register on a
+separate macro tree: in the first tree run (run 11) that tree held the 31
+clock gates alone::
 
-After the tree of the final run (run 13), scripts/check_clocks.tcl gave, at SS
+    [INFO CTS-0011]  Clock net "core_clk" for macros has 31 sinks.
+    [INFO CTS-0011]  Clock net "core_clk_regs" for registers has 1366 sinks.
+
+and was balanced against the registers with 15 delay buffers. A tree with the
+SRAM pins left on was not built here. With them hung on the register tree,
+the fast-corner hold check on the channel buffer's write data compares a
+launch at 185 ps against a capture at 212 ps, and the 50 ps hold time of the
+fakeram view is met with one HB4 delay cell.
+
+After the tree of the final placement (run 14), scripts/check_clocks.tcl gave, at SS
 with placement parasitics:
 
 .. list-table::
@@ -87,7 +93,7 @@ parasitics than on placement estimates, and repair recovered it:
 .. list-table::
    :header-rows: 1
 
-   * - Step (run 14)
+   * - Step (runs 14 and 15)
      - core_clk WNS (ps)
      - TNS (ps)
      - Hold (ps)
