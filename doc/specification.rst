@@ -565,8 +565,8 @@ The SRAM clock pins are taken off their nets before the tree is built and are
 hung on the register tree afterwards. Each pin gets a buffer of its own beside
 it, fed from the input of the nearest buffer that drives registers on the same
 clock net, so the SRAM is clocked together with the registers around it. Left
-on the net, the macros get a tree of their own that clocks them ahead of the
-registers, and every SRAM input then needs hold buffers.
+on the net, the macros would join the tree builder's macro tree, which holds
+the clock gates and is balanced against the registers only as a whole.
 
 .. list-table::
    :header-rows: 1
