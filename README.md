@@ -121,9 +121,12 @@ abstract LEF, netlist and SDC, in build/flow/views), then runs the whole
 cover what the command does not measure: the floorplan and outline, the Vt
 mix, the cell count, clock skew and insertion, a scan flush through every
 chain of the final netlist and the four-state reset run. Their misses stand
-in signoff/pending as `own:` rows. On 8 threads the flow takes about two and a
-half hours from a clean checkout, detailed routing 74 minutes of it, and
-the sign-off run about 30 minutes.
+in signoff/pending as `own:` rows. On 8 threads the stages add up to about two
+and a half hours, detailed routing 74 minutes of it, and the sign-off run
+takes about 30 minutes. The figures above came from the stages run one by
+one through their make targets, then the sign-off run and our own checks as
+`make signoff` runs them; `make signoff` has not yet been run in one go from
+a clean checkout.
 
 Each stage is keyed on the content of its scripts and inputs, so editing a
 script reruns that stage and the ones after it. `make synth`, `floorplan`,
