@@ -69,3 +69,97 @@ setup without the delay cells, estimates the block from placement before
 reading the extracted wires over that estimate, and uses a 20% slew margin.
 Its repair_design found 90 violations and buffered 77 nets (126 buffers),
 and setup repair reached +20.1 ps.
+
+The estimate behind the ECO's repair
+------------------------------------
+
+The ECO's extraction of run 37 read -59.91 ps and 82 slew violators after
+the repair had estimated +20.1 ps. Its log shows why: eight resizes and one
+pin swap took the estimated WNS from -76.2 to -21.0 ps in ten iterations.
+Every net that the resizer touches is estimated again from placement, and on
+the routed block of run 32 that estimate reads the 616 worst endpoints far
+too well.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal wire RC
+     - WNS at SS
+     - Median endpoint error
+     - 10th and 90th percentile
+   * - extracted
+     - -99.0 ps
+     - 0
+     -
+   * - placement estimate x 1.0
+     - +10.5 ps
+     - +35.7 ps
+     - -7.2 and +126.8 ps
+   * - x 1.25
+     - -73.9 ps
+     - -12.7 ps
+     - -29.4 and +53.0 ps
+   * - x 1.35
+     - -109.4 ps
+     - -21.4 ps
+     - -59.3 and +22.6 ps
+   * - x 1.6
+     - -220.3 ps
+     - -49.7 ps
+     - -139.0 and -13.2 ps
+
+The ECOs now judge changed nets with the signal wire RC scaled by 1.3,
+where the estimate reads WNS about as extraction does.
+
+Second synthesis (runs 38 to 40)
+--------------------------------
+
+Synthesis now keeps every RTL register (no FSM recoding of the sequencer's
+states, and registers equal to others kept), which gives 83,977 cells and
+6,598 flops, and the commit memory's enables are gated by the synchronized
+reset (R19 in the design review). Route-stage repair no longer touches the
+tree's buffers. Setup repair at global route reached its +30 ps target for
+the first time (+25.1 ps after the last design repair, against +1.2 ps in
+run 30). Detailed routing took 2 h 25 min on 8 threads to 0 violations.
+
+The sign-off run on that block before the ECO (run 39, ``signoff run -D
+final=8_final``) said SIGNOFF FAIL, but rtl, gatesim, shift-mode hold and
+the SS slew rows now fail only because their pending rows are stale.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Run 33 (before)
+     - Run 39
+   * - rtl registers and macro inputs
+     - 1,299 and 8 differ
+     - all proved
+   * - gatesim, synthesized netlist
+     - stops from start 2
+     - passes from every start
+   * - Setup, func SS
+     - -99.0 ps, 442 endpoints
+     - -76.0 ps, 144 endpoints
+   * - Hold, shift SS, TT and FF
+     - -2.9, -0.2, -1.0 ps
+     - +19.2, +13.8, +6.5 ps
+   * - Slew over 320 ps, SS, TT, FF
+     - 66, 54, 76 pins
+     - 0, 21, 50 pins
+   * - Power, IR drop
+     - 77.4 mW, 2.43%
+     - 77.6 mW, 2.43%
+
+The ECO on run 38 (run 40) added 244 cells, resized 167 and moved 28, with
+20 delay cells for shift-mode hold. Its 596 nets routed to 0 violations at
+the first attempt. Its own extraction reads setup -26.25 ps at SS (TNS
+-561 ps), hold +18.1 ps at SS and +9.96 ps at FF, no slew violator at SS and
+28 at FF. No sign-off run has judged that database, and its GDS, views and
+own checks were not built in this session.
+
+The kit-update ECO on run 37's database replaced 1,896 banned instances
+(665 by a Vt swap, 1,231 rebuilt with an inverter, 1,099 of them in place)
+and left 7,552 nets to route. Its first try was lost when its script was
+edited while it ran; the second had not finished routing when the session
+ended, so no kit ECO database has been judged.

@@ -36,4 +36,6 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 35,09_closure,86245,207.36 x 138.24,eco,20.1,0.0,10.0,,,,,,,"as run 34 with the nets beside the changed cells rerouted too (7,806 nets); 34,445 violations at 80% of the first routing iteration after 23 minutes, when it was stopped"
 36,10_eco_round,86251,207.36 x 138.24,eco,-53.1,-576.8,9.99,,0,,,,85.0,"ECO on run 32 routed in sessions of its own: the first attempt stopped on DRT-1231 at sums[3][30]/SE, the second (net6187 taken out) routed 381 nets to 0 violations in 34 minutes on 12 threads; repair had estimated +20.1 ps; 104 slew violators at SS, HB1xp67 taken as slew buffers"
 37,10_eco_round,86383,207.36 x 138.24,eco,-59.9,-633.6,8.90,,0,,,,130.0,"as run 36 with delay cells for hold only and the block estimated from placement under the extracted wires: 126 slew buffers on 77 nets, repair estimated +20.1 ps (8 resizes took the estimate from -76.2 to -21.0 ps); 510 nets routed to 0 violations at the second attempt; 82 slew violators at SS"
-38,10_eco_round,,207.36 x 138.24,droute,25.1,0.0,10.0,0,0,,,,225.0,"new synthesis (RTL registers kept, 6,598 flops) and the commit memory gated in reset; repair at global route reached +30.0 ps and +25.1 ps after the last design repair, 821,152 um; detailed route 37,374, 8,036, 6,914, 250, 21, 2 and 0 violations on 8 threads (2 h 25 min), 665,884 um"
+38,10_eco_round,86379,207.36 x 138.24,droute,25.1,0.0,10.0,0,0,,,,225.0,"new synthesis (RTL registers kept, 6,598 flops) and the commit memory gated in reset; repair at global route reached +30.0 ps and +25.1 ps after the last design repair, 821,152 um; detailed route 37,374, 8,036, 6,914, 250, 21, 2 and 0 violations on 8 threads (2 h 25 min), 665,884 um"
+39,10_eco_round,86379,207.36 x 138.24,signoff,-76.0,-3388.0,6.5,0,0,11199,52.4,,47.0,"whole sign-off run on run 38 before the ECO: SIGNOFF FAIL on setup at SS (144 endpoints) and slew at TT and FF (21 and 50 pins); rtl, gatesim, shift hold and SS slew now pass and fail only on their stale pending rows; IR 2.43%, 77.6 mW"
+40,10_eco_round,86623,207.36 x 138.24,eco,-26.3,-561.3,9.96,,0,,,,100.0,"ECO on run 38 with changed nets judged at 1.3 times the wire RC: 244 added, 167 resized, 28 moved, 20 shift-mode delay cells; 596 nets routed to 0 violations at the first attempt; extracted: 0 slew violators at SS, 28 at FF; not judged by sign-off"
