@@ -4,7 +4,13 @@ FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 include flow/config.mk
 
-NUM_CORES := 8
+# Thread counts are pinned, since the router and the placer repeat a result
+# exactly only at a fixed count. One flow at a time takes 14 of the 15 cores;
+# the kit-update ECO runs beside the frozen block's sign-off with 8 threads
+# while that takes 6 jobs.
+NUM_CORES := 14
+KIT_CORES := 8
+FROZEN_SIGNOFF_JOBS := 6
 BUILD := build/flow
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NICKNAME)/base
@@ -201,9 +207,14 @@ ci: model-test check-cases bench x-reset ci-flow
 # Every step runs before the target fails, so that one miss does not hide
 # another: the frozen block, the kit-update ECO on it, the hand-off views of
 # both, and our own checks.
+# The frozen block's sign-off and the kit-update ECO, which starts from the
+# same database, run side by side.
 signoff: gds views pictures
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FROZEN_SIGNOFF_JOBS) > $(LOGS)/signoff_frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory kit-eco || status=1; \
+	wait $$frozen || status=1; \
+	cat $(LOGS)/signoff_frozen.log; \
 	$(MAKE) --no-print-directory kit-signoff || status=1; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	python3 scripts/own_checks.py || status=1; \

@@ -31,11 +31,11 @@ $(KIT_STAMPS)/eco.$(KIT_ECO_KEY): | $(KIT_STAMPS)/kit.$(KIT_KEY) $(BUILD)/9_eco.
 	rm -f $(KIT_STAMPS)/eco.*
 	cp $(BUILD)/9_eco.odb $(KIT)/frozen.odb
 	cp $(BUILD)/1_synth.v $(KIT)/synth.v
-	KIT_DIR=$(KIT) openroad -no_init -exit -threads $(NUM_CORES) eco/kit_eco.tcl 2>&1 | tee $(KIT_LOGS)/kit_eco.log
+	KIT_DIR=$(KIT) openroad -no_init -exit -threads $(KIT_CORES) eco/kit_eco.tcl 2>&1 | tee $(KIT_LOGS)/kit_eco.log
 	python3 flow/eco_route.py $(KIT)/kit_eco_grt.odb $(KIT)/kit_eco_route.odb \
-	  --drc $(KIT)/reports/kit_eco_drc.rpt --work $(KIT)/eco_route --threads $(NUM_CORES) \
+	  --drc $(KIT)/reports/kit_eco_drc.rpt --work $(KIT)/eco_route --threads $(KIT_CORES) \
 	  2>&1 | tee $(KIT_LOGS)/kit_eco_route.log
-	KIT_DIR=$(KIT) openroad -no_init -exit -threads $(NUM_CORES) eco/kit_finish.tcl 2>&1 | tee $(KIT_LOGS)/kit_finish.log
+	KIT_DIR=$(KIT) openroad -no_init -exit -threads $(KIT_CORES) eco/kit_finish.tcl 2>&1 | tee $(KIT_LOGS)/kit_finish.log
 	touch $@
 
 # GDS
