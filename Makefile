@@ -211,7 +211,7 @@ ci: model-test check-cases bench x-reset ci-flow
 # same database, run side by side.
 signoff: gds views pictures
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(FROZEN_SIGNOFF_JOBS) > $(LOGS)/signoff_frozen.log 2>&1 & frozen=$$!; \
+	signoff run $(SIGNOFF_CONFIG) -j $(FROZEN_SIGNOFF_JOBS) --record > $(LOGS)/signoff_frozen.log 2>&1 & frozen=$$!; \
 	$(MAKE) --no-print-directory kit-eco || status=1; \
 	wait $$frozen || status=1; \
 	cat $(LOGS)/signoff_frozen.log; \

@@ -74,6 +74,6 @@ kit-check:
 
 kit-signoff: kit-eco
 	status=0; \
-	signoff run $(KIT_SIGNOFF_CONFIG) -j $(NUM_CORES) || status=1; \
+	signoff run $(KIT_SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
 	$(MAKE) --no-print-directory kit-check || status=1; \
 	exit $$status

@@ -256,8 +256,14 @@ for {set index 0} {$index < $rebuilt} {incr index} {
 
 # Repair
 # The delay cells serve hold alone, as in the flow's ECO.
+proc estimate_inverter_nets {} {
+  for {set index 0} {$index < $::rebuilt} {incr index} {
+    foreach pin {A Y} { est::estimate_parasitic_net [get_nets -of_objects [get_pins kit_inverter_$index/$pin]] }
+  }
+}
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_setup_rounds "kit ECO" $kit_dir/kit_eco_start.spef 4 estimate_inverter_nets
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use $delay_cells
 set_dont_use $loaded_banned
 repair_timing -hold -hold_margin 10 -verbose

@@ -148,7 +148,8 @@ read_spef -corner fast $::env(BUILD)/9_eco_start.spef
 global_route -start_incremental
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* DFFASRHQN* DFFL* SDFL* DHL* DLL*}
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+repair_setup_rounds ECO $::env(BUILD)/9_eco_start.spef 4
+repair_design -slew_margin 20 -cap_margin 20
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -verbose
 

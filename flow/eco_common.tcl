@@ -86,6 +86,36 @@ proc record_before {} {
   }
 }
 
+# Setup repair in rounds
+# The resizer estimates each net that it changes from placement, so a resized
+# cell's nets lose their extracted wires, and a resize that shortens the
+# estimate of a detoured net looks like a gain that the routed wire does not
+# give. After each round the extracted wires are read again over every net
+# that still has its name, which gives resized cells back their routed wires;
+# nets that new buffers split keep the routed wire of the whole net on the
+# driver's side, which errs slow. after_read re-estimates nets that the caller
+# knows to be new under an old name. The rounds end once a round gains less
+# than 1 ps or the block reads 10 ps of slack.
+# Buffer removal would merge two routed nets into one whose extracted wire
+# holds only one side, pin swaps would put a net's extracted wire on another
+# pin, and cloned gates split nets as buffers do: none of the three is used.
+proc repair_setup_rounds {prefix spef rounds {after_read {}}} {
+  set previous [sta::worst_slack -max -corner slow]
+  for {set round 1} {$round <= $rounds} {incr round} {
+    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
+      -skip_gate_cloning -verbose
+    puts [format "%s: setup round %d, %.2f ps at SS on the estimate" $prefix $round [sta::worst_slack -max -corner slow]]
+    read_spef -corner slow $spef
+    read_spef -corner fast $spef
+    if {$after_read ne ""} { uplevel #0 $after_read }
+    set wns [sta::worst_slack -max -corner slow]
+    puts [format "%s: setup round %d, %.2f ps at SS (TNS %.1f ps) with the extracted wires read again" \
+      $prefix $round $wns [sta::total_negative_slack -max -corner slow]]
+    if {$wns >= 10 || $wns - $previous < 1} break
+    set previous $wns
+  }
+}
+
 # Hold repair can give up on a few endpoints (RSZ-0064). Each one left gets
 # a delay cell of its own in front of it.
 proc mend_hold {hold_cell prefix} {
