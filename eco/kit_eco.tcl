@@ -264,6 +264,7 @@ proc estimate_inverter_nets {} {
 repair_design -slew_margin 20 -cap_margin 20
 repair_setup_rounds "kit ECO" $kit_dir/kit_eco_start.spef 4 estimate_inverter_nets
 repair_design -slew_margin 20 -cap_margin 20
+foreach pass {1 2} { mend_slew kit $pass 288 320 }
 unset_dont_use $delay_cells
 set_dont_use $loaded_banned
 repair_timing -hold -hold_margin 10 -verbose

@@ -150,6 +150,8 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* DFFASRHQN* DFFL* SDFL
 repair_design -slew_margin 20 -cap_margin 20
 repair_setup_rounds ECO $::env(BUILD)/9_eco_start.spef 4
 repair_design -slew_margin 20 -cap_margin 20
+# Target 288 ps, the limit with 10% margin, in two passes
+foreach pass {1 2} { mend_slew eco $pass 288 320 }
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -verbose
 

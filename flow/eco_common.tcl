@@ -116,6 +116,63 @@ proc repair_setup_rounds {prefix spef rounds {after_read {}}} {
   }
 }
 
+# Slew on resistive nets
+# A strong driver can reach far loads over a long, thin wire whose resistance,
+# not the driver, sets the slew there, and the far loads' pin capacitance is
+# about 20% higher at FF than at SS, so these pins miss at FF alone. The
+# resizer re-estimates such a net from placement once it changes it and then
+# sees it met. Each net whose loads read a slew above the limit in the
+# extracted wires gets a buffer at the centre of those loads that drives
+# them, which takes their pin capacitance off the long wire. The limit is
+# tightened to the target for the search and set back afterwards.
+proc slew_violators {} {
+  set pins {}
+  foreach corner {slow fast} {
+    sta::redirect_string_begin
+    report_check_types -max_slew -violators -corner $corner -digits 2
+    foreach line [split [sta::redirect_string_end] \n] {
+      if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+        dict set pins $name 1
+      }
+    }
+  }
+  dict keys $pins
+}
+
+proc mend_slew {prefix pass target limit} {
+  set_max_transition $target [current_design]
+  set loads {}
+  foreach name [slew_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq "" || [get_property $pin direction] ne "input"} continue
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net eq ""} continue
+    if {[[sta::sta_to_db_net $net] getSigType] eq "CLOCK"} continue
+    dict lappend loads [get_full_name $net] $pin
+  }
+  set mended 0
+  dict for {net pins} $loads {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+      set box [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getBBox]
+      set x [expr {$x + ([$box xMin] + [$box xMax]) / 2.0}]
+      set y [expr {$y + ([$box yMin] + [$box yMax]) / 2.0}]
+    }
+    set scale [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
+    set location [list [expr {$x / [llength $pins] / $scale}] [expr {$y / [llength $pins] / $scale}]]
+    set cell [lindex [get_lib_cells */[expr {[llength $pins] > 12 ? "BUFx8_ASAP7_75t_L" : "BUFx4f_ASAP7_75t_L"}]] 0]
+    insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
+      -buffer_name ${prefix}_slew${pass}_$mended -net_name ${prefix}_slew${pass}_net_$mended
+    puts "$prefix slew: [llength $pins] loads of $net behind a ${prefix}_slew${pass} buffer at $location"
+    incr mended
+  }
+  set left [llength [slew_violators]]
+  set_max_transition $limit [current_design]
+  puts "$prefix slew: $mended nets split; $left pins read over $target ps after the split"
+  return $mended
+}
+
 # Hold repair can give up on a few endpoints (RSZ-0064). Each one left gets
 # a delay cell of its own in front of it.
 proc mend_hold {hold_cell prefix} {
