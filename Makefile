@@ -35,7 +35,7 @@ REPAIR_KEY := $(call key,$(PLACE_KEY),flow/rc.tcl flow/repair.tcl flow/report.tc
 CTS_KEY := $(call key,$(REPAIR_KEY),constraints/func.sdc flow/corners.tcl flow/rc.tcl flow/cts.tcl flow/clock_balance.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/constant_gates.tcl flow/route.tcl)
 DROUTE_KEY := $(call key,$(ROUTE_KEY),flow/droute.tcl)
-ECO_KEY := $(call key,$(DROUTE_KEY),constraints/func.sdc constraints/shift.sdc flow/rc.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.py flow/eco_finish.tcl)
+ECO_KEY := $(call key,$(DROUTE_KEY),constraints/func.sdc constraints/shift.sdc flow/rc.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.py flow/eco_finish.tcl flow/eco_misses.py)
 GDS_KEY := $(call key,$(ECO_KEY),flow/config.mk)
 
 .PHONY: synth floorplan pdn place repair cts route droute eco gds ci-flow clean-flow keys
@@ -107,13 +107,29 @@ $(STAMPS)/droute.$(DROUTE_KEY): | $(STAMPS)/route.$(ROUTE_KEY)
 	touch $@
 
 # Timing ECO on the extracted parasitics of the routed block
+# When the first round's extraction still shows a miss (flow/eco_misses.py),
+# a second round runs the same scripts on its result in a folder of its own,
+# whose 8_final.odb is the first round's 9_eco.odb, and its results replace
+# the first round's.
+ROUND2 := $(BUILD)/eco_round2
 $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/droute.$(DROUTE_KEY)
 	rm -f $(STAMPS)/eco.*
+	rm -rf $(ROUND2)
 	$(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
 	python3 flow/eco_route.py $(BUILD)/9_eco_grt.odb $(BUILD)/9_eco_route.odb \
 	  --drc $(BUILD)/reports/9_eco_drc.rpt --work $(BUILD)/eco_route --threads $(NUM_CORES) \
 	  2>&1 | tee $(LOGS)/9_eco_route.log
 	$(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(LOGS)/9_eco_finish.log
+	need=$$(python3 flow/eco_misses.py $(LOGS)/9_eco_finish.log); \
+	if [ "$$need" = yes ]; then \
+	  mkdir -p $(ROUND2) && cp $(BUILD)/9_eco.odb $(ROUND2)/8_final.odb && \
+	  BUILD=$(ROUND2) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco2.log && \
+	  python3 flow/eco_route.py $(ROUND2)/9_eco_grt.odb $(ROUND2)/9_eco_route.odb \
+	    --drc $(ROUND2)/reports/9_eco_drc.rpt --work $(ROUND2)/eco_route --threads $(NUM_CORES) \
+	    2>&1 | tee $(LOGS)/9_eco2_route.log && \
+	  BUILD=$(ROUND2) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(LOGS)/9_eco2_finish.log && \
+	  cp $(ROUND2)/9_eco.odb $(ROUND2)/9_eco.def $(ROUND2)/9_eco.v $(ROUND2)/9_eco.spef $(BUILD)/ || exit 1; \
+	fi
 	touch $@
 
 # GDS

@@ -261,10 +261,13 @@ proc estimate_inverter_nets {} {
     foreach pin {A Y} { est::estimate_parasitic_net [get_nets -of_objects [get_pins kit_inverter_$index/$pin]] }
   }
 }
+# repair_design serves the rebuilt gates, whose inverters drive their loads
+# with another strength; slew misses on routed nets are then mended by
+# splitting their far loads, as in the flow's ECO.
 repair_design -slew_margin 20 -cap_margin 20
-repair_setup_rounds "kit ECO" $kit_dir/kit_eco_start.spef 4 estimate_inverter_nets
-repair_design -slew_margin 20 -cap_margin 20
-foreach pass {1 2} { mend_slew kit $pass 288 320 }
+mend_slew kit 1 288 320
+repair_setup_rounds "kit ECO" $kit_dir/kit_eco_start.spef 5 estimate_inverter_nets
+foreach pass {2 3} { mend_slew kit $pass 288 320 }
 unset_dont_use $delay_cells
 set_dont_use $loaded_banned
 repair_timing -hold -hold_margin 10 -verbose

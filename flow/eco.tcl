@@ -145,13 +145,17 @@ read_spef -corner fast $::env(BUILD)/9_eco_start.spef
 # Repair
 # The delay cells serve hold alone. With them allowed, repair_design took
 # HB1xp67 as slew buffers, which drove the worst path at 252 ps of slew.
+# repair_design is not run: on the routed block of run 38 it rebuilt 78 nets
+# from the placement estimate (154 buffers), and after routing the new trees
+# missed slew at FF again (28 pins) and a split input net missed hold by
+# 9.4 ps (run 42). The block has no capacitance miss; slew misses are mended
+# by splitting the far loads, before the setup rounds and after them, to a
+# target of 288 ps, the limit with 10% margin.
 global_route -start_incremental
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* DFFASRHQN* DFFL* SDFL* DHL* DLL*}
-repair_design -slew_margin 20 -cap_margin 20
-repair_setup_rounds ECO $::env(BUILD)/9_eco_start.spef 4
-repair_design -slew_margin 20 -cap_margin 20
-# Target 288 ps, the limit with 10% margin, in two passes
-foreach pass {1 2} { mend_slew eco $pass 288 320 }
+mend_slew eco 1 288 320
+repair_setup_rounds ECO $::env(BUILD)/9_eco_start.spef 5
+foreach pass {2 3} { mend_slew eco $pass 288 320 }
 unset_dont_use {HB1xp67_ASAP7_75t_* HB2xp67_ASAP7_75t_* HB3xp67_ASAP7_75t_* HB4xp67_ASAP7_75t_*}
 repair_timing -hold -hold_margin 10 -verbose
 

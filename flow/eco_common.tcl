@@ -94,24 +94,30 @@ proc record_before {} {
 # that still has its name, which gives resized cells back their routed wires;
 # nets that new buffers split keep the routed wire of the whole net on the
 # driver's side, which errs slow. after_read re-estimates nets that the caller
-# knows to be new under an old name. The rounds end once a round gains less
-# than 1 ps or the block reads 10 ps of slack.
+# knows to be new under an old name. The rounds end once the block reads
+# 10 ps of slack. Where the wires read again
+# show less than 10 ps, the next round's margin grows by the difference, up
+# to 40 ps, so that the estimate is driven past what the re-read wires take
+# away; the rounds then end once a round at 40 ps gains less than 1 ps.
 # Buffer removal would merge two routed nets into one whose extracted wire
 # holds only one side, pin swaps would put a net's extracted wire on another
 # pin, and cloned gates split nets as buffers do: none of the three is used.
 proc repair_setup_rounds {prefix spef rounds {after_read {}}} {
   set previous [sta::worst_slack -max -corner slow]
+  set margin 20.0
   for {set round 1} {$round <= $rounds} {incr round} {
-    repair_timing -setup -setup_margin 20 -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
+    repair_timing -setup -setup_margin $margin -repair_tns 100 -skip_buffer_removal -skip_pin_swap \
       -skip_gate_cloning -verbose
-    puts [format "%s: setup round %d, %.2f ps at SS on the estimate" $prefix $round [sta::worst_slack -max -corner slow]]
+    puts [format "%s: setup round %d, %.2f ps at SS on the estimate (margin %.1f ps)" $prefix $round \
+      [sta::worst_slack -max -corner slow] $margin]
     read_spef -corner slow $spef
     read_spef -corner fast $spef
     if {$after_read ne ""} { uplevel #0 $after_read }
     set wns [sta::worst_slack -max -corner slow]
     puts [format "%s: setup round %d, %.2f ps at SS (TNS %.1f ps) with the extracted wires read again" \
       $prefix $round $wns [sta::total_negative_slack -max -corner slow]]
-    if {$wns >= 10 || $wns - $previous < 1} break
+    if {$wns >= 10 || ($margin >= 40.0 && $wns - $previous < 1)} break
+    set margin [expr {min(40.0, $margin + 10.0 - $wns)}]
     set previous $wns
   }
 }
