@@ -113,16 +113,16 @@ The chains as stitched in the final layout are:
      - Flops each
    * - 0
      - ``core_clk``
-     - 678
+     - 675
    * - 1 to 7
      - ``core_clk``
-     - 679
+     - 676
    * - 8
      - ``hclk``
-     - 594
+     - 595
    * - 9
      - ``hclk``
-     - 595
+     - 596
 
 A chain of n flops inverts when n is odd.
 
@@ -136,7 +136,8 @@ may route over the block on M8 and M9 only where its own grid leaves room.
 Views
 -----
 
-``make handoff`` writes the views of the frozen block to build/handoff/frozen.
+``make handoff`` writes the views of the frozen block to build/handoff/frozen
+and those of the kit-update ECO to build/handoff/eco.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +157,7 @@ Views
    * - ``itchen_pdec_SS.lib``, ``_TT.lib``, ``_FF.lib``
      - timing models in the functional mode, one corner each
    * - ``itchen_pdec_SS.spef``, ``_TT.spef``, ``_FF.spef``
-     - extracted parasitics
+     - extracted parasitics (the ECO's with the updated kit's rules)
    * - ``signoff.txt``
      - the sign-off verdict and its main figures
 
@@ -164,10 +165,47 @@ Each timing model is written in a session with only its own corner loaded,
 since a model written with several corners takes the slow corner's delays.
 The models are written from the functional SDC without its input driving
 cell, so that the clock ports' arcs do not count a driver that the SoC
-replaces with its own tree. Signal pins are on M4 on the west and east edges
-and on M5 on the north and south edges.
+replaces with its own tree.
 
-The views of the present flow have not been built yet, so the clock
-insertion delay, the port timing and the IR figure that the SoC needs will be
-given with the first signed-off database.
+Pins and layers
+~~~~~~~~~~~~~~~
 
+Signal pins are on M4 on the west and east edges and on M5 on the north and
+south edges. The block routes its signals on M1 to M7; M8 and M9 carry its
+power mesh, and VDD and VSS have 30 pin shapes each on M9.
+
+Clock insertion and port timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mean clock arrival at the registers, from the clock port, in the frozen
+block's sign-off (run 45 in the run table):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``core_clk``
+     - 315.0 ps
+     - 231.9 ps
+     - 185.2 ps
+   * - ``hclk``
+     - 226.1 ps
+     - 168.9 ps
+     - 138.2 ps
+
+The input budget of 0.5 ns and the output budget of 0.56 ns count from that
+mean arrival. The registers on port paths lie within 23.8 ps of it (the
+sign-off's port skew). The SoC balances its tree to the block's insertion
+delay at its own corner.
+
+Supplies and IR drop
+~~~~~~~~~~~~~~~~~~~~
+
+One supply, VDD and VSS. The frozen block's static drop with ideal supplies
+at its M9 pins is 2.43% on VDD (17.0 mV) and 1.36% on VSS (9.6 mV), both at
+their worst at path 0's LLR bank (sched/path[0].unit/bank/macro), for 77.7 mW
+of power in the bench's workload (66.8 mW of it in the SRAMs). The SoC's
+grid adds its own drop above the pins.

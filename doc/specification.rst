@@ -820,10 +820,30 @@ reads untouched nets as shorts. The parasitics are read before the SDC,
 because the port delays refer to a register that the SDC chooses by its
 clock arrival. The starting figures then equal sign-off's.
 
-The resizer judges the nets that it changes by their placement estimate and
-every other net by its extracted wires. Slew, capacitance and setup are
-repaired without the delay cells, which are allowed for hold only: repair
-otherwise takes HB1xp67 as a slew buffer. Hold is repaired on the functional
+The resizer judges the nets that it changes by their placement estimate, at
+1.3 times the signal wire RC, and every other net by its extracted wires.
+Setup, slew and capacitance are repaired without the delay cells, which are
+allowed for hold only: repair otherwise takes HB1xp67 as a slew buffer.
+
+A resized cell's nets lose their routed wires in that estimate, and a
+resize that shortens a detoured net's estimate looks like a gain that the
+routed wire does not give. Setup is therefore repaired in up to five
+rounds: after each round the extracted wires are read again over every net
+that kept its name, so that resized cells are judged on their routed wires.
+Buffer removal, pin swaps and gate cloning are left out, since each would
+put an extracted wire on the wrong pins. The first round repairs to a 20 ps
+margin; where the re-read wires show less than 10 ps, the next round's
+margin grows by the difference, up to 40 ps. The rounds end at 10 ps on the
+re-read wires, or when a round at 40 ps gains less than 1 ps.
+
+Slew misses on the extracted wires sit on nets of many loads behind a strong
+buffer, where the wire's resistance sets the far loads' slew; their pin
+capacitance is about 20% higher at FF than at SS, so they miss at FF alone.
+repair_design, which rebuilds such a net from the placement estimate, left
+new trees that missed again once routed. Instead, the loads of each net
+over 288 ps (the 320 ps limit with 10% margin) get a buffer of their own at
+their centre, which takes their pin capacitance off the long wire: once
+before the setup rounds and twice after them. Hold is repaired on the functional
 constraints at FF with a 10 ps margin. Shift-mode hold is found in one
 session per corner with the shift constraints, with the ICG's when condition
 removed from a run-time copy of the sequential libraries, as in sign-off, and
@@ -837,7 +857,9 @@ If it stops on a pin without an access point (DRT-1231), which happens on
 nets that the ECO left routed, the wires of that pin's net are taken out too
 and the route starts again. After six such attempts every signal wire is
 taken out and the block is routed again on its guides, which moves no cell.
-Fill, supply connection and a last extraction follow.
+Fill, supply connection and a last extraction follow. If that extraction
+still shows a setup, hold, slew or capacitance miss at either corner, a
+second round runs the same scripts on the first round's result.
 
 Size
 ----
@@ -909,7 +931,10 @@ extraction rules, and leaves M5 and above as they are.
 The ECO replaces every banned instance, where it can by a swap to an allowed
 cell of the same function and footprint, and otherwise by an allowed cell of
 the same inputs with an inverter beside it. It then repairs setup, hold, slew
-and capacitance on the new extraction and routes only the nets it changed.
+and capacitance on the new extraction, as the timing ECO does (setup rounds
+on the re-read wires, load splits for slew), after one repair_design for the
+rebuilt gates, whose inverters drive their loads with another strength, and
+routes only the nets it changed.
 
 An instance of the frozen database stays when the ECO database holds an
 instance of the same name at the same location and orientation; its master

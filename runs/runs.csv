@@ -39,3 +39,7 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 38,10_eco_round,86379,207.36 x 138.24,droute,25.1,0.0,10.0,0,0,,,,225.0,"new synthesis (RTL registers kept, 6,598 flops) and the commit memory gated in reset; repair at global route reached +30.0 ps and +25.1 ps after the last design repair, 821,152 um; detailed route 37,374, 8,036, 6,914, 250, 21, 2 and 0 violations on 8 threads (2 h 25 min), 665,884 um"
 39,10_eco_round,86379,207.36 x 138.24,signoff,-76.0,-3388.0,6.5,0,0,11199,52.4,,47.0,"whole sign-off run on run 38 before the ECO: SIGNOFF FAIL on setup at SS (144 endpoints) and slew at TT and FF (21 and 50 pins); rtl, gatesim, shift hold and SS slew now pass and fail only on their stale pending rows; IR 2.43%, 77.6 mW"
 40,10_eco_round,86623,207.36 x 138.24,eco,-26.3,-561.3,9.96,,0,,,,100.0,"ECO on run 38 with changed nets judged at 1.3 times the wire RC: 244 added, 167 resized, 28 moved, 20 shift-mode delay cells; 596 nets routed to 0 violations at the first attempt; extracted: 0 slew violators at SS, 28 at FF; not judged by sign-off"
+41,11_release,86379,207.36 x 138.24,droute,25.1,0.0,10.0,0,0,,,,59.0,"release build from an empty folder on 14 threads: every figure as in run 38 (route stage +25.10 ps, detailed route 37,374 to 0 violations in 28 minutes, 665,884 um, 1,087,269 vias); clock check on its extraction: core_clk spread 59.4 ps, SRAM offset 32.9 ps"
+42,11_release,86662,207.36 x 138.24,eco,-8.3,-52.7,-9.4,,0,,,,37.0,"ECO with setup rounds on re-read extracted wires (re-read -21.1, -9.9, -6.0, -5.8 ps): 283 added, 426 resized, 48 moved, 692 nets routed to 0 violations; its first repair_design rebuilt 78 nets, whose new trees missed slew at FF (28 pins) and split an input net (hold -9.4 ps); not signed off"
+43,11_release,86625,207.36 x 138.24,eco,29.6,0.0,9.95,,0,11230,52.5,2.8,35.0,"ECO with load splits in place of repair_design and a margin that grows to 40 ps (re-read -21.1, -9.2, +5.3, +6.8, +6.4 ps): 246 added, 693 resized, 78 moved, 806 nets routed to 0 violations in 12 minutes; extracted: no slew or capacitance violator; no second round needed"
+44,11_release,86625,207.36 x 138.24,signoff,29.6,0.0,9.95,0,0,11230,52.5,2.8,21.0,"sign-off of the ECO database in make signoff: SIGNOFF FAIL only on five stale pending rows (setup at SS, slew at TT and FF), every check passing; IR 2.43%, 77.7 mW, clock skew 60.1 ps by sign-off"

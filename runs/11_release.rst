@@ -1,0 +1,188 @@
+The release run
+===============
+
+This record covers the run of ``make signoff`` on a build folder that began
+empty (runs 41 onward): the flow from synthesis to detailed routing, the
+timing ECO in its new form, the sign-off of the frozen block, the kit-update
+ECO and the hand-off views.
+
+The flow to detailed routing (run 41)
+-------------------------------------
+
+The scripts of synthesis to detailed routing were those of run 38, now on 14
+threads. Every figure that both runs print came out the same: 83,977
+synthesized cells, +25.10 ps of setup and +10.01 ps of hold at the end of
+the route stage, and detailed routing through 37,374, 8,036, 6,914, 250, 21,
+2 and 0 violations to 665,884 um of wire and 1,087,269 vias. Synthesis to
+detailed routing took 59 minutes, 28 of them in detailed routing.
+
+Our clock check (scripts/check_clocks.tcl) on that routed block with its
+extracted wires (the ECO's own extraction):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Run 32
+     - Run 41
+     - Target
+   * - core_clk register spread
+     - 62.5 ps
+     - 59.4 ps (291.1 to 350.5 ps over 5,407 flops)
+     - at most 60 ps
+   * - Worst SRAM clock pin from the register mean
+     - 51.9 ps
+     - 32.9 ps (path 3's bank, rclk)
+     - within 50 ps
+   * - hclk register spread
+     -
+     - 26.3 ps over 1,191 flops
+     - at most 60 ps
+
+The ECO keeps every clock tree cell out of its repairs, so these figures
+hold for the ECO database as long as its clock nets are not rerouted.
+
+Setup rounds on re-read wires (run 42)
+--------------------------------------
+
+The ECO of run 40 repaired to +20 ps on its estimate and its extraction then
+read -26.25 ps. The resizer estimates from placement every net that it
+changes, so a resized cell on a detoured net loses its routed wire in the
+estimate. The ECO now repairs setup in rounds: after each round, the
+extracted wires are read again over every net that kept its name, so that
+resized cells are judged on their routed wires; buffer removal, pin swaps and
+gate cloning are not used, since each would put an extracted wire on the
+wrong pins. Slew misses on the extracted wires are mended by a buffer at the
+centre of the far loads (see below).
+
+The ECO's log of run 42 (first round at a 20 ps margin):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Estimate after repair
+     - Extracted wires read again
+   * - 1
+     - +20.20 ps
+     - -21.13 ps (TNS -618.4 ps)
+   * - 2
+     - +15.43 ps
+     - -9.90 ps (TNS -44.2 ps)
+   * - 3
+     - +20.48 ps
+     - -6.04 ps (TNS -18.6 ps)
+   * - 4
+     - +20.53 ps
+     - -5.80 ps (TNS -17.6 ps)
+
+The ECO added 283 cells, resized 426 and moved 48, and its 692 nets routed
+to 0 violations at the first attempt in 15 minutes on 14 threads. Its
+extraction of the result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (run 41)
+     - Run 40 (old ECO)
+     - Run 42
+   * - Setup, SS
+     - -75.99 ps, TNS -3,387.5 ps
+     - -26.25 ps, TNS -561 ps
+     - -8.32 ps, TNS -52.7 ps
+   * - Hold, SS and FF
+     - +19.19 and +6.55 ps
+     - +18.13 and +9.96 ps
+     - -9.44 and -8.46 ps
+   * - Slew violators, SS and FF
+     - 0 and 50
+     - 0 and 28
+     - 0 and 28
+
+Setup came within 8.3 ps, but two new misses showed. The worst pins over the
+slew limit at FF (sched/_6630_/A1 at 344 ps before the ECO) sit on nets of 82
+to 86 loads behind a BUFx24: the driver's own slew is 11 ps, and the wire's
+resistance (a 1.6 kohm pi model) gives the far loads their slew. Their pin
+capacitance is about 20% higher at FF than at SS (45.5 to 59.5 fF against
+37.0 to 49.8 fF on that net), so these pins miss at FF alone. The ECO's first
+repair_design rebuilt 78 nets with 154 buffers from the placement estimate,
+and after routing its new trees missed at FF again (sched/_5468_/A1 at 337 ps
+on net9463, 82 loads behind a new BUFx24). It also split the net of the
+input buffer of hwdata[16], whose wire had made the input paths to the
+profile registers slow enough for hold: 28.6 fF and a 144 ps slew before,
+7.2 fF and 39 ps after, and the hold slack into
+regs/profile[0].word[9].stored[16] fell from +37.5 to -9.4 ps at SS.
+
+A load split on the extracted wires of run 41 (a session of its own, not a
+flow stage) took the FF slew misses from 50 pins to 2 at the estimate, with
+17 buffers. The ECO therefore no longer runs repair_design: the block has no
+capacitance miss, and slew misses are mended by load splits before and after
+the setup rounds. Where the re-read wires show less than 10 ps, the next
+round's margin grows by the difference, up to 40 ps. When the first round's
+extraction still misses, a second round runs on its result.
+
+Load splits and a growing margin (run 43)
+-----------------------------------------
+
+Run 43 is the ECO stage of ``make signoff`` on run 41's routed block, with
+the load splits in place of repair_design and the growing margin. Its log:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Load splits on the extracted wires
+     - 17 nets split; 12 pins over 288 ps at the estimate after the split
+   * - Setup round 1, margin 20 ps
+     - +20.33 ps on the estimate, -21.13 ps (TNS -618.4 ps) re-read
+   * - Round 2, margin 40 ps
+     - +36.78 ps, -9.20 ps (TNS -89.0 ps) re-read
+   * - Round 3, margin 40 ps
+     - +38.69 ps, +5.27 ps re-read
+   * - Round 4, margin 40 ps
+     - +40.24 ps, +6.80 ps re-read
+   * - Round 5, margin 40 ps
+     - +40.47 ps, +6.39 ps re-read
+   * - Load splits after the rounds
+     - 3 nets, then 1 net; 2 pins over 288 ps at the estimate
+   * - Hold repair (10 ps margin) and shift-mode hold
+     - 24 endpoints, 22 delay cells; 20 delay cells for shift mode
+
+It added 246 cells, resized 693 and moved 78. Its 806 nets routed to 0
+violations at the first attempt (13,856, 1,069, 537, 52 and 0) in 12
+minutes on 14 threads; the stage took 35 minutes. Its own extraction of the
+result:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Before (run 41)
+     - Run 42
+     - Run 43
+   * - Setup, SS
+     - -75.99 ps, TNS -3,387.5 ps
+     - -8.32 ps, TNS -52.7 ps
+     - +29.56 ps
+   * - Setup, FF
+     - +185.56 ps
+     - +185.45 ps
+     - +185.60 ps
+   * - Hold, SS and FF
+     - +19.19 and +6.55 ps
+     - -9.44 and -8.46 ps
+     - +15.16 and +9.95 ps
+   * - Slew violators, SS and FF
+     - 0 and 50
+     - 0 and 28
+     - 0 and 0
+   * - Capacitance violators
+     - 0
+     - 0
+     - 0
+
+The extraction after routing read 23 ps better than the last re-read, as the
+re-read gives a split net's driver side the whole of its old wire. No second
+round was needed.
