@@ -36,7 +36,31 @@ $(KIT_STAMPS)/eco.$(KIT_ECO_KEY): | $(KIT_STAMPS)/kit.$(KIT_KEY) $(BUILD)/9_eco.
 	  --drc $(KIT)/reports/kit_eco_drc.rpt --work $(KIT)/eco_route --threads $(KIT_CORES) \
 	  2>&1 | tee $(KIT_LOGS)/kit_eco_route.log
 	KIT_DIR=$(KIT) openroad -no_init -exit -threads $(KIT_CORES) eco/kit_finish.tcl 2>&1 | tee $(KIT_LOGS)/kit_finish.log
+	sed 's/^kit ECO after/ECO after/' $(KIT_LOGS)/kit_finish.log > $(KIT_LOGS)/kit_finish_after.log
+	need=$$(python3 flow/eco_misses.py $(KIT_LOGS)/kit_finish_after.log); \
+	if [ "$$need" = yes ]; then \
+	  $(MAKE) --no-print-directory kit-round2 || exit 1; \
+	fi
 	touch $@
+
+# Second round
+# When the first round's extraction still misses, the same scripts run again
+# in a folder of their own, whose frozen.odb is the first round's result (no
+# banned cell is left in it, so nothing is replaced), and its results replace
+# the first round's. The kit's run-time files are shared.
+KIT_ROUND2 := $(KIT)/round2
+.PHONY: kit-round2
+kit-round2:
+	rm -rf $(KIT_ROUND2)
+	mkdir -p $(KIT_ROUND2)
+	cp $(KIT)/kit_eco.odb $(KIT_ROUND2)/frozen.odb
+	cp $(KIT)/rc.tcl $(KIT)/banned_cells.tcl $(KIT)/banned_cells.txt $(KIT)/rcx_patterns.rules $(KIT_ROUND2)/
+	KIT_DIR=$(KIT_ROUND2) openroad -no_init -exit -threads $(KIT_CORES) eco/kit_eco.tcl 2>&1 | tee $(KIT_LOGS)/kit_eco2.log
+	python3 flow/eco_route.py $(KIT_ROUND2)/kit_eco_grt.odb $(KIT_ROUND2)/kit_eco_route.odb \
+	  --drc $(KIT_ROUND2)/reports/kit_eco_drc.rpt --work $(KIT_ROUND2)/eco_route --threads $(KIT_CORES) \
+	  2>&1 | tee $(KIT_LOGS)/kit_eco2_route.log
+	KIT_DIR=$(KIT_ROUND2) openroad -no_init -exit -threads $(KIT_CORES) eco/kit_finish.tcl 2>&1 | tee $(KIT_LOGS)/kit_finish2.log
+	cp $(KIT_ROUND2)/kit_eco.odb $(KIT_ROUND2)/kit_eco.def $(KIT_ROUND2)/kit_eco.v $(KIT_ROUND2)/kit_eco.spef $(KIT)/
 
 # GDS
 $(KIT_STAMPS)/gds.$(KIT_GDS_KEY): | $(KIT_STAMPS)/eco.$(KIT_ECO_KEY)

@@ -186,3 +186,59 @@ result:
 The extraction after routing read 23 ps better than the last re-read, as the
 re-read gives a split net's driver side the whole of its old wire. No second
 round was needed.
+
+Sign-off of the frozen block (runs 44 and 45)
+---------------------------------------------
+
+``make signoff`` then ran the whole ``signoff run`` on the ECO database
+(run 44). Every check passed; the verdict was SIGNOFF FAIL only because five
+rows of signoff/pending (setup at SS, slew at TT and FF in both modes) no
+longer had anything failing under them::
+
+   FAIL  slack        36 of 37 items passed, 495 s
+           fail pending/setup/func/SS: nothing fails under the pending row itchen_pdec:slack:setup/func/SS: remove the row
+
+With those rows removed, the same run on the same database (run 45, with
+``--record``) said::
+
+   SIGNOFF PASS itchen_pdec: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 45)
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - +29.6 ps
+     - +293.2 ps
+     - +421.0 ps
+   * - Hold, func and shift
+     - +15.2 ps
+     - +15.8 ps
+     - +10.0 ps
+   * - Setup, shift (registers; outputs)
+     - +4,993; +1,516 ps
+     - +5,284; +1,610 ps
+     - +5,448; +1,661 ps
+   * - Worst slew, func (limit 320 ps)
+     - 287.5 ps
+     - 274.0 ps
+     - 286.8 ps
+   * - Worst capacitance, func (limit 23.04 fF)
+     - 16.6 fF
+     - 17.3 fF
+     - 18.5 fF
+   * - Mean core_clk arrival at the registers
+     - 315.0 ps
+     - 231.9 ps
+     - 185.2 ps
+
+IR drop 2.43% on VDD (17.0 mV) and 1.36% on VSS, both at path 0's LLR bank;
+77.7 mW; 86,625 placed cells; 667,935 um of wire; sign-off's clock skew
+60.1 ps and port skew 23.8 ps; DRC 0 markers outside the rules that stock
+blocks break; LVS, rtl, equiv and gatesim pass. Our own layout check reads
+2.8% SLVT cells (2,436 of 86,625) and 0.96 of the planned 90,000 cells, and
+the scan flush passes through all ten chains of the ECO netlist (675 and 676
+flops on core_clk, 595 and 596 on hclk).

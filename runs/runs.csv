@@ -43,3 +43,4 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 42,11_release,86662,207.36 x 138.24,eco,-8.3,-52.7,-9.4,,0,,,,37.0,"ECO with setup rounds on re-read extracted wires (re-read -21.1, -9.9, -6.0, -5.8 ps): 283 added, 426 resized, 48 moved, 692 nets routed to 0 violations; its first repair_design rebuilt 78 nets, whose new trees missed slew at FF (28 pins) and split an input net (hold -9.4 ps); not signed off"
 43,11_release,86625,207.36 x 138.24,eco,29.6,0.0,9.95,,0,11230,52.5,2.8,35.0,"ECO with load splits in place of repair_design and a margin that grows to 40 ps (re-read -21.1, -9.2, +5.3, +6.8, +6.4 ps): 246 added, 693 resized, 78 moved, 806 nets routed to 0 violations in 12 minutes; extracted: no slew or capacitance violator; no second round needed"
 44,11_release,86625,207.36 x 138.24,signoff,29.6,0.0,9.95,0,0,11230,52.5,2.8,21.0,"sign-off of the ECO database in make signoff: SIGNOFF FAIL only on five stale pending rows (setup at SS, slew at TT and FF), every check passing; IR 2.43%, 77.7 mW, clock skew 60.1 ps by sign-off"
+45,11_release,86625,207.36 x 138.24,signoff,29.6,0.0,9.95,0,0,11230,52.5,2.8,22.0,"the same sign-off run on the same database with the stale pending rows removed: SIGNOFF PASS, 28 checks passed; figures recorded in runs/signoff.csv"
