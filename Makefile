@@ -163,6 +163,10 @@ $(STAMPS)/views.$(VIEWS_KEY): | $(STAMPS)/eco.$(ECO_KEY)
 	done
 	touch $@
 
+# The kit update's targets; included here, since the hand-off below names
+# their stamps as prerequisites, which make expands as it reads the rule.
+include eco/kit.mk
+
 # Hand-off
 # GDS, netlist, SDC of each mode, abstract, timing models and SPEF at SS, TT
 # and FF, and the sign-off verdict, for chip integration.
@@ -244,5 +248,3 @@ scan-flush:
 
 x-reset:
 	python3 scripts/x_reset.py
-
-include eco/kit.mk

@@ -209,3 +209,46 @@ at its M9 pins is 2.43% on VDD (17.0 mV) and 1.36% on VSS (9.6 mV), both at
 their worst at path 0's LLR bank (sched/path[0].unit/bank/macro), for 77.7 mW
 of power in the bench's workload (66.8 mW of it in the SRAMs). The SoC's
 grid adds its own drop above the pins.
+
+Frozen and ECO views
+~~~~~~~~~~~~~~~~~~~~
+
+The two sets of views share the ports, pins, pin order, outline, supply pins
+and clock tree (sign-off's frozen check on the ECO database passes), so one
+floorplan serves both. They differ in:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Frozen (run 45)
+     - Kit-update ECO (run 49)
+   * - Kit
+     - the installed ASAP7 kit
+     - the updated kit: 141 banned cells, M1 to M4 capacitance 10% higher
+       in the SPEF
+   * - Sign-off
+     - SIGNOFF PASS
+     - SIGNOFF OPEN: setup at SS short by 3.4 ps on two internal
+       endpoints; ports, hold, slew and capacitance pass
+   * - Netlist
+     - 86,625 placed cells
+     - 88,539 placed cells; 2,016 banned instances replaced, 99.69% of the
+       frozen cells at their frozen place
+   * - Setup, func, SS
+     - +29.6 ps
+     - -3.4 ps
+   * - Hold, func and shift, FF
+     - +10.0 ps
+     - +10.1 ps
+   * - Output setup at SS, shift mode
+     - +1,516 ps
+     - +1,494 ps
+   * - Port skew at SS
+     - 23.8 ps
+     - 23.9 ps
+   * - Power, IR drop on VDD
+     - 77.7 mW, 2.43%
+     - 78.0 mW, 2.43%
+
+The clock insertion delays above hold for both, since the ECO keeps the tree.

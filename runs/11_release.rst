@@ -242,3 +242,144 @@ blocks break; LVS, rtl, equiv and gatesim pass. Our own layout check reads
 2.8% SLVT cells (2,436 of 86,625) and 0.96 of the planned 90,000 cells, and
 the scan flush passes through all ten chains of the ECO netlist (675 and 676
 flops on core_clk, 595 and 596 on hclk).
+
+Our own checks on the frozen block (run 45's build)
+---------------------------------------------------
+
+scripts/own_checks.py at the end of ``make signoff`` passed floorplan,
+layout, scan flush and four-state reset, and failed one clock item::
+
+   FAIL core_clk register skew: 60.1 ps (min 291.2, max 351.2, mean 315.0 ps over 5407 flops), target at most 60 ps
+
+On run 41's routed block the same check read 59.4 ps (291.1 to 350.5 ps).
+The ECO keeps every tree cell as it was, but its resizes and reroutes beside
+the leaves moved the latest register by 0.7 ps. The SRAM offset is 32.9 ps
+and hclk spreads 26.2 ps. Sign-off's own clock checks pass (its skew figure
+is 60.06 ps, which it does not bound). The item stands open in
+signoff/pending.
+
+The kit-update ECO (runs 46 to 48)
+----------------------------------
+
+``make kit`` wrote the updated kit's run-time files: 141 banned cells and the
+extraction rules and layer RC with M1 to M4 capacitance raised by 10%. The
+kit ECO then started from a copy of the ECO database of run 43.
+
+Run 46, the first round (eco/kit_eco.tcl on 8 threads, beside run 44):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Result
+   * - Start, updated extraction
+     - setup +13.14 ps at SS (+29.56 ps with the frozen rules: the kit
+       update costs 16.4 ps), hold +15.46 ps at SS and +10.27 ps at FF, no
+       slew or capacitance miss
+   * - Banned instances
+     - 2,016: 743 swapped to another Vt, 1,273 rebuilt as an AO or OA gate
+       with an inverter (1,153 of them in place)
+   * - Setup rounds (re-read)
+     - -27.42, -2.88, +0.08 and -12.65 ps; the rounds ended at the fourth,
+       which gained nothing at 40 ps
+   * - Changes
+     - 1,872 cells added, 2,885 resized, 269 moved; 7,956 nets to route
+   * - Detailed routing
+     - the first attempt stopped after two iterations (34,922 and 3,896
+       violations) on DRT-1231 at
+       ``sched/partial_sums/even_word[3][59]$_DFF_P_/SE`` (net6176, which
+       the ECO had left routed); the second, with that net taken out, routed
+       to 0 violations in 29 minutes
+   * - Its own extraction
+     - setup -3.44 ps at SS (one endpoint), hold -7.48 ps at SS and -7.70 ps
+       at FF, no slew or capacitance miss
+
+The ECO's sign-off (run 47, ``signoff run signoff/itchen_pdec_eco.toml``)
+said SIGNOFF FAIL on slack alone, 28 checks passing:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 47)
+     - SS
+     - TT
+     - FF
+   * - Setup, func
+     - -3.4 ps (1 of 14,068 endpoints)
+     - +129.4 ps
+     - +176.9 ps
+   * - Hold, func and shift
+     - -7.5 ps (3 endpoints)
+     - -6.5 ps (3)
+     - -7.6 ps (7)
+
+The hold misses are the input paths from ``hwdata[16]`` into the profile
+registers, as in run 42: the kit ECO's repair_design, kept for the rebuilt
+gates' inverters, split the input buffer's net. The ECO's own checks: 0 of
+88,497 standard cells use a banned cell; 99.69% of the frozen database's
+86,625 standard cells keep name, place and orientation (269 moved, 0
+removed); IR 2.43%, DRC, LVS, routing layers, port budgets, the frozen
+ports, pins, outline and clock tree pass.
+
+Since that round's extraction still missed, the kit ECO now runs a second
+round on its result, as the timing ECO does (run 48).
+
+Run 48, the second round (``make kit-round2``, the same scripts on the first
+round's result; nothing was left to replace): setup round 1 read +25.54 ps on
+the estimate and +32.80 ps on the re-read wires, which ended the rounds; the
+load splits found nothing; hold repair added 42 cells and resized 4; 65 nets
+routed to 0 violations. Its own extraction: setup -3.41 ps at SS (TNS
+-4.04 ps), hold +14.44 ps at SS and +10.14 ps at FF, no slew or capacitance
+miss.
+
+The ECO's sign-off on that result (run 49) said::
+
+   SIGNOFF OPEN itchen_pdec_eco (not signed off): 28 passed; open: slack; not applicable: antenna, rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (run 49)
+     - SS
+     - TT
+     - FF
+   * - Setup, func (registers)
+     - -3.4 ps (2 of 14,068 endpoints, -4.0 ps in all)
+     - +280.2 ps
+     - +397.9 ps
+   * - Hold, func and shift
+     - +14.4 ps
+     - +15.9 ps
+     - +10.1 ps
+   * - Setup, shift (outputs)
+     - +1,494 ps
+     - +1,594 ps
+     - +1,649 ps
+   * - Worst slew and capacitance, func
+     - 274.4 ps, 16.3 fF
+     - 274.3 ps, 16.6 fF
+     - 285.8 ps, 17.0 fF
+
+The worst path runs from metrics/sel_parent[12] to
+sched/path[4].unit/word[39]. IR drop 2.43% on VDD and 1.37% on VSS; 78.0 mW;
+88,539 placed cells, 2.5% of them SLVT; 672,176 um of wire; DRC, LVS,
+routing layers, port budgets and the frozen ports, pins, outline and clock
+tree pass. The ECO's own checks (eco/check_eco.py): 0 of 88,539 cells banned,
+99.69% kept in place, and the target check fails on the setup item alone.
+The kit update costs 16.4 ps, and the rebuilt gates (1,273 AO or OA gates
+with an inverter in the place of a single gate) took the rest of the
+frozen block's 29.6 ps margin; the second round's setup repair read the
+block met on its re-read wires, so a further round of the same kind would
+not see the path.
+
+Each of the ECO's own checks was seen to fail on a bad input, in this
+session:
+
+- ``banned`` on the frozen database: ``FAIL banned: 2016 of 86625 standard
+  cells in build/kit/frozen.odb use one of the 141 banned cells``
+- ``kept`` with the frozen database against the global placement of the
+  same build (build/flow/4_1_global.odb): ``FAIL kept: 0.00% (1 of 86625
+  standard cells ... 76238 moved, 1 turned, 10385 removed)``
+- ``signoff`` on run 47's report against the second round's database: it
+  fails the report's inputs (not run on the present kit_eco.odb) and the
+  setup and hold targets.

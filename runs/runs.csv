@@ -44,3 +44,7 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 43,11_release,86625,207.36 x 138.24,eco,29.6,0.0,9.95,,0,11230,52.5,2.8,35.0,"ECO with load splits in place of repair_design and a margin that grows to 40 ps (re-read -21.1, -9.2, +5.3, +6.8, +6.4 ps): 246 added, 693 resized, 78 moved, 806 nets routed to 0 violations in 12 minutes; extracted: no slew or capacitance violator; no second round needed"
 44,11_release,86625,207.36 x 138.24,signoff,29.6,0.0,9.95,0,0,11230,52.5,2.8,21.0,"sign-off of the ECO database in make signoff: SIGNOFF FAIL only on five stale pending rows (setup at SS, slew at TT and FF), every check passing; IR 2.43%, 77.7 mW, clock skew 60.1 ps by sign-off"
 45,11_release,86625,207.36 x 138.24,signoff,29.6,0.0,9.95,0,0,11230,52.5,2.8,22.0,"the same sign-off run on the same database with the stale pending rows removed: SIGNOFF PASS, 28 checks passed; figures recorded in runs/signoff.csv"
+46,11_release,88497,207.36 x 138.24,eco,-3.4,-3.4,-7.48,,0,11384,53.0,,75.0,"kit-update ECO, first round, beside run 44: +13.1 ps at SS with the updated rules before it (cost 16.4 ps); 2,016 banned instances (743 Vt swaps, 1,273 rebuilt with an inverter, 1,153 in place); 1,872 added, 2,885 resized, 269 moved; 7,956 nets routed to 0 violations at the second attempt (DRT-1231 at even_word[3][59]/SE in the first)"
+47,11_release,88497,207.36 x 138.24,signoff,-3.4,-3.4,-7.6,,0,11384,53.0,,12.0,"kit ECO sign-off on run 46: SIGNOFF FAIL on slack (setup SS -3.4 ps on one endpoint; hold -7.5/-6.5/-7.6 ps on hwdata[16] input paths); 0 banned cells left, 99.69% kept in place"
+48,11_release,88539,207.36 x 138.24,eco,-3.4,-4.0,10.1,,0,11391,53.0,2.5,28.0,"kit ECO second round on run 46's result: re-read +32.8 ps after one setup round; 42 hold cells added, 4 resized; 65 nets routed to 0 violations; extracted: setup -3.41 ps, hold +14.4 and +10.1 ps"
+49,11_release,88539,207.36 x 138.24,signoff,-3.4,-4.0,10.1,,0,11391,53.0,2.5,12.0,"kit ECO sign-off on run 48: SIGNOFF OPEN, 28 passed, setup at SS -3.4 ps on 2 endpoints open; hold, slew, IR 2.43%, DRC, LVS and the frozen edge pass; 0 banned, 99.69% kept"

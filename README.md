@@ -16,48 +16,54 @@ design review in [doc/design_review.rst](doc/design_review.rst).
 
 ![Units and macros](runs/units.png)
 
-The picture shows the block after global routing (run 30): the ten macros in
-grey, the standard cells coloured by unit (input stage orange, PE arrays 0 to
-3 blue and 4 to 7 cyan, partial sums magenta, sequencer and crossbar grey,
-metrics and sort green, traceback yellow, registers violet) and the signal
-pins in red. The routed layout of the first full pass is in
-runs/routed_layout.png.
+The picture shows the signed-off block (run 43): the ten macros in grey, the
+standard cells coloured by unit (input stage orange, PE arrays 0 to 3 blue
+and 4 to 7 cyan, partial sums magenta, sequencer and crossbar grey, metrics
+and sort green, traceback yellow, registers violet) and the signal pins in
+red. Its routed layout is in runs/routed_layout.png.
 
-The block is not signed off. The RTL is frozen (see the specification's RTL
-freeze section), apart from one change after a gate-level finding (R19 in the
-design review). The flow was run again from synthesis (run 38), with RTL
-registers kept one to one and the commit memory idle in reset. The sign-off
-run on that routed block before the ECO (run 39, on the scripts of commit
-5feb664) said SIGNOFF FAIL: setup at SS (-76.0 ps) and slew at TT and FF
-fail, while rtl, gatesim, shift-mode hold and SS slew now pass and failed
-only on their stale pending rows, which are removed. The ECO stage on that
-block (run 40) routed clean, and its own extraction reads -26.3 ps of setup
-at SS, but no sign-off run has judged the ECO database. signoff/pending lists
-every open item, and runs/10_eco_round.rst records runs 36 to 40.
+**The frozen block is signed off by the command; one own check and the
+kit-update ECO are open.** `make signoff` from an empty build folder (the
+release run: commit 7138d03 for synthesis to detailed routing, commit
+4a2ed34 for the ECO on; runs 41 to 49 in runs/11_release.rst) built the
+block to GDS, and `signoff run signoff/itchen_pdec.toml` on its ECO database
+said SIGNOFF PASS (run 45, with the pending list of commit 1cf9e20; the
+first sign-off in that run, run 44, failed only on five stale pending rows),
+and `signoff run --release` on it passes too. Our own clock check reads the
+core_clk register spread at 60.1 ps against 60 ps, which stays open. The
+kit-update ECO holds every target but setup at SS, which it misses by
+3.4 ps (run 49, SIGNOFF OPEN).
 
-| Target | Specification | Measured | Run, commit |
+| Target | Specification | Frozen block (runs 43 to 45) | Kit-update ECO |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL before the ECO: 25 checks pass; slack and electrical fail (gatesim and rtl fail only on stale pending rows) | `signoff run -D final=8_final`, run 39 |
-| Core clock | 800 MHz at SS, 5% OCV | func setup SS -76.0 ps (144 endpoints, TNS -3.39 ns), TT +139.6 ps, FF +185.0 ps (open); after the ECO -26.3 ps at SS by the flow's own extraction, not judged by sign-off | sign-off slack, run 39; ECO stage, run 40 |
-| Hold | met at FF and SS | func and shift SS +19.2 ps, TT +13.8 ps, FF +6.5 ps | sign-off slack, run 39 |
-| Shift mode | 100 MHz | setup +1,516 ps at SS | sign-off slack, run 39 |
-| Slew and capacitance | Liberty limits | none over at SS; 21 pins over 320 ps at TT and 50 at FF (worst 344 ps) (open); no capacitance miss | sign-off electrical, run 39 |
-| Decode time, N = 512 | at most 2,400 cycles | 2,400 on the worst mask at U_max | sign-off bench and goals, run 39 |
-| Testbench | self-checking, bit-exact with the model | 15 of 15 bench items pass on the RTL; gate level: every run passes on both netlists from every start | sign-off bench and gatesim, run 39 |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason | sign-off coverage, run 39 |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 (90%), 16 of 20 (80%) | sign-off mutants, run 39 |
-| Equivalence | final netlist against synthesis and RTL | equiv passes; rtl proves every register and macro input | sign-off equiv and rtl, run 39 |
-| Routing | M1 to M7, supplies on M8 and M9 | 0 overflow, 0 router violations after seven iterations, 665,884 um of wire | runs 38 and 39 |
-| DRC, LVS | clean | 0 markers outside the stock rules, LVS passes | sign-off drc and lvs, run 39 |
-| Power | from the bench's workload | 77.6 mW | sign-off power, run 39 |
-| Static IR drop | at most 3% per rail | VDD 2.43% | sign-off ir, run 39 |
-| Outline | 1.5:1, die at most 30,500 um2 | die 213.84 x 142.56 um (30,485 um2), core 207.36 x 138.24 um | sign-off goals, run 39 |
-| Starting utilization | 48% | 48.4% with ABC's buffers counted, 46.1% for the placed cells alone | scripts/check_floorplan.py, CI at 088aea9 |
-| SLVT share | at most 32% of cells | 1.3% on run 16; not yet measured on the present flow | scripts/check_layout.py |
-| Placed cells | plan 90,000 (first estimate 50,000) | 86,379 | sign-off, run 39 |
-| Clock skew | registers within 60 ps, SRAM pins within 50 ps of their mean | 62.5 and 51.9 ps with extracted wires before the ECO, which puts four tree buffers back to LVT (open); 103.5 and 62.3 ps in run 16 | scripts/check_clocks.tcl, run 32 |
-| Scan | ten chains, eight on core_clk and two on hclk | 6,598 of 6,598 scan flops on a chain, each chain flushed on the placed netlist | scripts/scan_flush.py in CI at 38ed3c5 |
-| Reset | no control output unknown after reset | met in a four-state Icarus run | scripts/x_reset.py, CI at 088aea9 |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run 45) | SIGNOFF OPEN, 28 checks passed, setup at SS open (run 49) |
+| Core clock | 800 MHz at SS, 5% OCV | func setup SS +29.6 ps, TT +293.2 ps, FF +421.0 ps | func setup SS -3.4 ps (2 of 14,068 endpoints, open), TT +280.2 ps, FF +397.9 ps |
+| Hold | met at FF and SS | func and shift SS +15.2 ps, TT +15.8 ps, FF +10.0 ps | func and shift SS +14.4 ps, TT +15.9 ps, FF +10.1 ps |
+| Shift mode | 100 MHz | setup +1,516 ps at SS (outputs), +4,993 ps (registers) | setup +1,494 ps at SS (outputs) |
+| Slew and capacitance | Liberty limits (320 ps, 23.04 fF) | none over; worst 287.5 ps (SS), 18.5 fF (FF) | none over; worst 285.8 ps (FF), 17.0 fF (FF) |
+| Decode time, N = 512 | at most 2,400 cycles | 2,400 on the worst mask at U_max | as frozen (RTL unchanged) |
+| Testbench | self-checking, bit-exact with the model | 15 of 15 bench items; gatesim passes on both netlists from every start | bench as frozen; gatesim passes on the ECO netlist |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason | as frozen |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 (90%), 16 of 20 (80%) | as frozen |
+| Equivalence | final netlist against synthesis and RTL | equiv and rtl pass | equiv and rtl pass |
+| Routing | M1 to M7, supplies on M8 and M9 | 0 router violations, 667,935 um of wire | 0 router violations, 672,176 um of wire |
+| DRC, LVS | clean | 0 markers outside the stock rules (66 of 330 windows), LVS passes | 0 markers outside the stock rules, LVS passes |
+| Power | from the bench's workload | 77.7 mW | 78.0 mW |
+| Static IR drop | at most 3% per rail | VDD 2.43%, VSS 1.36% | VDD 2.43%, VSS 1.37% |
+| Outline | 1.5:1, die at most 30,500 um2 | die 213.84 x 142.56 um (30,485 um2), core 207.36 x 138.24 um | same outline |
+| Starting utilization | 48% | 48.4% with ABC's buffers counted, 46.1% for the placed cells alone (CI at 088aea9) | - |
+| SLVT share | at most 32% of cells | 2.8% (2,436 of 86,625) | 2.5% (2,255 of 88,539) |
+| Placed cells | plan 90,000 (first estimate 50,000) | 86,625 (0.96 of the plan) | 88,539 |
+| Clock skew | registers within 60 ps, SRAM pins within 50 ps of their mean | 60.1 ps (open) and 32.9 ps, own check on the ECO database (59.4 ps before the ECO, run 41); sign-off's skew figure 60.1 ps, port skew 23.8 ps | tree unchanged (sign-off's frozen check); sign-off's skew figure 60.6 ps, port skew 23.9 ps |
+| Scan | ten chains, eight on core_clk and two on hclk | 6,598 flops in ten chains, each flushed on the ECO netlist | flops and chains unchanged (no flop added or removed) |
+| Reset | no control output unknown after reset | met in a four-state Icarus run | as frozen |
+| Kit ECO: banned cells left | none | - | 0 of 88,539 standard cells (2,016 replaced) |
+| Kit ECO: cells kept in place | at least 95% | - | 99.69% (86,356 of 86,625; 269 moved, 0 removed) |
+
+Figures of the frozen column are sign-off's (run 45, runs/signoff.csv) unless
+an own check is named. The kit-update column is the ECO's sign-off with the
+updated extraction rules (signoff/itchen_pdec_eco.toml) and our own ECO
+checks (eco/check_eco.py).
 
 `PES_PER_PATH` is 4 because it is the only value that meets the 2,400-cycle
 bound. At 2 the tree alone costs 2,368 cycles, while the PEs are only about an
@@ -68,21 +74,40 @@ holds the placed count to that plan within 10%.
 
 ### Open items
 
-- Setup at SS: -76.0 ps before the ECO (run 39). The ECO's repair judges the
-  nets it touches by a placement estimate that reads these paths about 36 ps
-  optimistic, now scaled by 1.3; its result (run 40) reads -26.3 ps on its
-  own extraction and waits for a sign-off run.
-- Slew at TT and FF: 21 and 50 pins over 320 ps in run 39; the ECO's
-  extraction reads 28 at FF after run 40.
-- The clock spread and SRAM offsets (62.5 and 51.9 ps on run 32) have not
-  been measured on runs 38 to 40.
-- The setup margin for the kit update (22.3 ps at SS on run 16) is not there.
-- The kit-update ECO has not finished on a routed database: on run 37's
-  block it replaced 1,896 banned instances, but its routing of 7,552 nets had
-  not ended when the session stopped. Its sign-off configuration and the
-  hand-off views of both databases (make handoff) have not been built.
+- The kit-update ECO misses setup at SS by 3.4 ps on one or two endpoints
+  (run 49); hold, slew, capacitance, IR, DRC, LVS and the frozen edge pass,
+  no banned cell is left and 99.69% of the frozen cells stay in place. The
+  kit update costs 16.4 ps of the frozen block's +29.6 ps, the rebuilt gates
+  the rest, and the ECO's setup rounds read the last path met on the re-read
+  wires while the routed result misses again.
+- core_clk register spread: 60.1 ps against 60 ps on the frozen ECO database
+  (our own check; 59.4 ps before the ECO). Sign-off's clock checks pass.
 - The surviving mutants and the reasons no test at the ports reaches them are
   in runs/08_mutant_survivors.rst.
+
+## Release 1.0
+
+This note marks release 1.0; the release run was started from an empty build
+folder in one session on commit 7138d03 (synthesis to detailed routing) and
+went on with the ECO scripts of commit 4a2ed34 and the kit-ECO round of
+commit 8930d08 (runs 41 to 49 in runs/11_release.rst).
+
+- **Holds:** the RTL and model, the testbench and cases, constraints for
+  the func and shift modes, the flow from synthesis through the timing ECO to
+  GDS, the kit update and its ECO, the sign-off configurations of both
+  databases, and `make handoff`, which builds for each database the GDS,
+  netlist, SDC of each mode, abstract LEF, Liberty models and SPEF at SS, TT
+  and FF, and a summary of its verdict (build/handoff/frozen and
+  build/handoff/eco; see doc/integration.rst).
+- **Frozen block:** SIGNOFF PASS (run 45), and `signoff run --release`
+  passes on it. Our own checks: OWN OPEN, the core_clk register spread at
+  60.1 ps against 60 ps.
+- **Kit-update ECO:** SIGNOFF OPEN (run 49), setup at SS short by 3.4 ps on
+  two endpoints; its own checks: no banned cell left and 99.69% of the cells
+  in place pass, and "every target holds" fails on that setup item. Since an
+  item is open, `signoff run --release` was not run on this configuration.
+- **Open:** the two items above, listed in signoff/pending with their
+  figures.
 
 ## Repository
 
@@ -118,7 +143,9 @@ lock,design,bench,coverage,mutants`, runs the four-state reset check in
 Icarus, takes the flow through global placement, runs `signoff run --early`
 on the placed database and holds it to the floorplan targets with
 scripts/check_floorplan.py. The goals are judged only by the whole run, since
-the outline's goal needs the layout. CI took 20 minutes on 6 threads and 22 on 4, and 34 minutes niced beside the routing runs (38ed3c5).
+the outline's goal needs the layout. CI took 20 minutes on 6 threads and 22
+on 4, 34 minutes niced beside routing runs (38ed3c5), and 9 minutes niced
+beside the release build on 14 threads (7138d03).
 
 The whole block is built and judged by:
 
@@ -126,10 +153,13 @@ The whole block is built and judged by:
 
 It runs every flow stage that is not up to date (synthesis, floorplan, power
 grid, placement with scan, repair, clock trees, global and detailed routing,
-the timing ECO on the extracted parasitics, GDS), writes the hand-off views
-(SPEF and a timing model at SS, TT and FF, abstract LEF, netlist and SDC, in
-build/flow/views), then runs the whole `signoff run` and our own checks
-(scripts/own_checks.py). Our own checks cover what the command does not
+the timing ECO on the extracted parasitics, GDS) on 14 threads, writes the
+hand-off views (SPEF and a timing model at SS, TT and FF, abstract LEF,
+netlist and SDC, in build/flow/views), then runs the whole `signoff run` of
+the frozen block (6 jobs, with `--record`, which writes runs/signoff.csv)
+beside the kit-update ECO (8 threads), the ECO's own sign-off, the hand-off
+and our own checks (scripts/own_checks.py). Thread counts are pinned in the
+Makefile, since the router repeats a result exactly only at a fixed count. Our own checks cover what the command does not
 measure: the floorplan and outline, the Vt mix, the cell count, clock skew
 and insertion, a scan flush through every chain of the final netlist and the
 four-state reset run. Their misses stand in signoff/pending as `own_` rows.
@@ -143,7 +173,8 @@ and the hand-off, and fails at the end if any step failed.
 The kit update is carried through by an ECO on the frozen database. `make kit`
 writes the updated kit's run-time files under build/kit (the banned cells and
 the extraction rules with M1 to M4 capacitance raised by 10%), `make kit-eco`
-copies build/flow/9_eco.odb and runs eco/kit_eco.tcl on it, and `make
+copies build/flow/9_eco.odb and runs eco/kit_eco.tcl on it, with a second
+round (`make kit-round2`) when the first one's extraction still misses, and `make
 kit-signoff` runs `signoff run signoff/itchen_pdec_eco.toml` and the ECO's own
 checks (no banned instance left, every target held, at least 95% of the cells
 kept in place).
