@@ -235,6 +235,11 @@ With those rows removed, the same run on the same database (run 45, with
      - 231.9 ps
      - 185.2 ps
 
+``signoff run signoff/itchen_pdec.toml --release`` on the same build (its own
+output folder, beside the kit ECO) ended::
+
+   SIGNOFF PASS itchen_pdec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
 IR drop 2.43% on VDD (17.0 mV) and 1.36% on VSS, both at path 0's LLR bank;
 77.7 mW; 86,625 placed cells; 667,935 um of wire; sign-off's clock skew
 60.1 ps and port skew 23.8 ps; DRC 0 markers outside the rules that stock

@@ -74,7 +74,7 @@ holds the placed count to that plan within 10%.
 
 ### Open items
 
-- The kit-update ECO misses setup at SS by 3.4 ps on one or two endpoints
+- The kit-update ECO misses setup at SS by 3.4 ps on two endpoints
   (run 49); hold, slew, capacitance, IR, DRC, LVS and the frozen edge pass,
   no banned cell is left and 99.69% of the frozen cells stay in place. The
   kit update costs 16.4 ps of the frozen block's +29.6 ps, the rebuilt gates
