@@ -7,10 +7,13 @@ include flow/config.mk
 # Thread counts are pinned, since the router and the placer repeat a result
 # exactly only at a fixed count. One flow at a time takes 14 of the 15 cores;
 # the kit-update ECO runs beside the frozen block's sign-off with 8 threads
-# while that takes 6 jobs.
+# while that takes 6 jobs, and the kit ECO's sign-off takes 8 jobs beside its
+# views, which take 6 threads.
 NUM_CORES := 14
 KIT_CORES := 8
 FROZEN_SIGNOFF_JOBS := 6
+KIT_SIGNOFF_JOBS := 8
+KIT_VIEW_CORES := 6
 BUILD := build/flow
 ORFS_WORK := $(abspath $(BUILD)/orfs)
 ORFS_RESULTS := $(ORFS_WORK)/results/asap7/$(DESIGN_NICKNAME)/base
@@ -130,6 +133,8 @@ $(STAMPS)/eco.$(ECO_KEY): | $(STAMPS)/droute.$(DROUTE_KEY)
 	  BUILD=$(ROUND2) $(OPENROAD) flow/eco_finish.tcl 2>&1 | tee $(LOGS)/9_eco2_finish.log && \
 	  cp $(ROUND2)/9_eco.odb $(ROUND2)/9_eco.def $(ROUND2)/9_eco.v $(ROUND2)/9_eco.spef $(BUILD)/ || exit 1; \
 	fi
+	DB=$(BUILD)/9_eco.odb SPEF=$(BUILD)/9_eco.spef $(OPENROAD) scripts/check_clocks.tcl 2>&1 \
+	  | tee $(LOGS)/9_eco_clocks.log || echo "ECO: the clock check misses (see $(LOGS)/9_eco_clocks.log)"
 	touch $@
 
 # GDS
@@ -229,13 +234,17 @@ ci: model-test check-cases bench x-reset ci-flow
 # both, and our own checks.
 # The frozen block's sign-off and the kit-update ECO, which starts from the
 # same database, run side by side.
+# The kit ECO's hand-off views are written beside its sign-off.
 signoff: gds views pictures
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(FROZEN_SIGNOFF_JOBS) --record > $(LOGS)/signoff_frozen.log 2>&1 & frozen=$$!; \
 	$(MAKE) --no-print-directory kit-eco || status=1; \
 	wait $$frozen || status=1; \
 	cat $(LOGS)/signoff_frozen.log; \
+	$(MAKE) --no-print-directory kit-views > $(KIT_LOGS)/kit_views.log 2>&1 & views=$$!; \
 	$(MAKE) --no-print-directory kit-signoff || status=1; \
+	wait $$views || status=1; \
+	cat $(KIT_LOGS)/kit_views.log; \
 	$(MAKE) --no-print-directory handoff || status=1; \
 	python3 scripts/own_checks.py || status=1; \
 	exit $$status

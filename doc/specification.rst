@@ -923,7 +923,10 @@ a new implementation, so that its RTL, scripts and database stay as they are.
 
 The release bans every four-input AOI and OAI gate (AOI22, AOI211, AOI31,
 OAI22, OAI211 and OAI31, in every Vt and drive) and, for each logic function,
-the SLVT cell of the lowest drive. The resulting list of 141 cells is the
+the SLVT cell of the lowest drive. The compound gates A2O1A1I and O2A1O1I are
+four-input inverting gates too, so the ban is read to take them in as well,
+in every Vt and drive; the platform already bars their drives (xp33 and xp5),
+so this costs the block nothing. The resulting list of 151 cells is the
 generated table of Kit update cells. The release also raises the unit
 capacitance of M1 to M4 by 10%, in both the router's layer RC and the
 extraction rules, and leaves M5 and above as they are.
@@ -932,9 +935,10 @@ The ECO replaces every banned instance, where it can by a swap to an allowed
 cell of the same function and footprint, and otherwise by an allowed cell of
 the same inputs with an inverter beside it. It then repairs setup, hold, slew
 and capacitance on the new extraction, as the timing ECO does (setup rounds
-on the re-read wires, load splits for slew), after one repair_design for the
-rebuilt gates, whose inverters drive their loads with another strength, and
-routes only the nets it changed.
+on the re-read wires, load splits for slew; repair_design only if the block
+reads a capacitance miss), routes only the nets it changed, and ends with a
+closing round of Vt swaps on the extraction of the routed result. Registers
+keep their masters, so that no leaf net of the clock tree changes its load.
 
 An instance of the frozen database stays when the ECO database holds an
 instance of the same name at the same location and orientation; its master

@@ -41,6 +41,8 @@ $(KIT_STAMPS)/eco.$(KIT_ECO_KEY): | $(KIT_STAMPS)/kit.$(KIT_KEY) $(BUILD)/9_eco.
 	if [ "$$need" = yes ]; then \
 	  $(MAKE) --no-print-directory kit-round2 || exit 1; \
 	fi
+	DB=$(KIT)/kit_eco.odb SPEF=$(KIT)/kit_eco.spef openroad -no_init -exit -threads $(KIT_CORES) scripts/check_clocks.tcl 2>&1 \
+	  | tee $(KIT_LOGS)/kit_eco_clocks.log || echo "kit ECO: the clock check misses (see $(KIT_LOGS)/kit_eco_clocks.log)"
 	touch $@
 
 # Second round
@@ -83,7 +85,7 @@ $(KIT_STAMPS)/views.$(KIT_VIEWS_KEY): | $(KIT_STAMPS)/gds.$(KIT_GDS_KEY)
 	rm -f $(KIT_STAMPS)/views.*
 	for corner in SS TT FF; do \
 	  VIEW_CORNER=$$corner VIEW_DB=$(KIT)/kit_eco.odb VIEW_RULES=$(KIT)/rcx_patterns.rules VIEW_DIR=$(KIT)/views \
-	    openroad -no_init -exit -threads $(NUM_CORES) flow/views.tcl 2>&1 | tee $(KIT_LOGS)/kit_views_$$corner.log; \
+	    openroad -no_init -exit -threads $(KIT_VIEW_CORES) flow/views.tcl 2>&1 | tee $(KIT_LOGS)/kit_views_$$corner.log; \
 	done
 	touch $@
 
@@ -94,10 +96,11 @@ kit-check:
 	openroad -python -exit eco/check_eco.py banned $(KIT)/banned_cells.txt $(KIT)/kit_eco.odb || status=1; \
 	openroad -python -exit eco/check_eco.py kept $(KIT)/frozen.odb $(KIT)/kit_eco.odb || status=1; \
 	python3 eco/check_eco.py signoff $(KIT_REPORT) $(KIT)/kit_eco.odb || status=1; \
+	python3 scripts/own_checks.py kit_clocks || status=1; \
 	exit $$status
 
 kit-signoff: kit-eco
 	status=0; \
-	signoff run $(KIT_SIGNOFF_CONFIG) -j $(NUM_CORES) --record || status=1; \
+	signoff run $(KIT_SIGNOFF_CONFIG) -j $(KIT_SIGNOFF_JOBS) --record || status=1; \
 	$(MAKE) --no-print-directory kit-check || status=1; \
 	exit $$status

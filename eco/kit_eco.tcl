@@ -248,25 +248,25 @@ puts "kit ECO: [llength $banned_insts] banned cells, $swapped swapped to another
 # flow's ECO, where the unscaled estimate read the worst paths optimistic.
 set_wire_rc -signal -resistance [expr {2.27822E-02 * 1.3}] -capacitance [expr {2.102361E-01 * 1.3}]
 estimate_parasitics -placement
-read_spef -corner slow $kit_dir/kit_eco_start.spef
-read_spef -corner fast $kit_dir/kit_eco_start.spef
-for {set index 0} {$index < $rebuilt} {incr index} {
-  foreach pin {A Y} { est::estimate_parasitic_net [get_nets -of_objects [get_pins kit_inverter_$index/$pin]] }
-}
+puts "kit ECO: [read_wires $kit_dir/kit_eco_start.spef] changed nets estimated"
 
 # Repair
-# The delay cells serve hold alone, as in the flow's ECO.
-proc estimate_inverter_nets {} {
-  for {set index 0} {$index < $::rebuilt} {incr index} {
-    foreach pin {A Y} { est::estimate_parasitic_net [get_nets -of_objects [get_pins kit_inverter_$index/$pin]] }
-  }
-}
-# repair_design serves the rebuilt gates, whose inverters drive their loads
-# with another strength; slew misses on routed nets are then mended by
-# splitting their far loads, as in the flow's ECO.
-repair_design -slew_margin 20 -cap_margin 20
+# The delay cells serve hold alone, as in the flow's ECO. The registers keep
+# their masters, so that no leaf net of the clock tree changes its load.
+set_dont_use $register_masters
+# Each rebuilt gate's inverter (INVx1) drives its net from a single stack,
+# where the AOI or OAI gate had two or three transistors in series, and has
+# at least that gate's capacitance limit (46 fF at SS, against 23 to 46 fF),
+# so its loads need no new buffers. repair_design
+# runs only if the block reads a capacitance miss: in run 46 it split the
+# input net of hwdata[16], whose loads then missed hold by 7.6 ps. Slew
+# misses on routed nets are mended by splitting their far loads, as in the
+# flow's ECO.
+set capacitance_misses [expr {[violators -max_capacitance slow] + [violators -max_capacitance fast]}]
+puts "kit ECO: $capacitance_misses capacitance violators before the repair"
+if {$capacitance_misses} { repair_design -slew_margin 20 -cap_margin 20 }
 mend_slew kit 1 288 320
-repair_setup_rounds "kit ECO" $kit_dir/kit_eco_start.spef 5 estimate_inverter_nets
+repair_setup_rounds "kit ECO" $kit_dir/kit_eco_start.spef 5
 foreach pass {2 3} { mend_slew kit $pass 288 320 }
 unset_dont_use $delay_cells
 set_dont_use $loaded_banned
@@ -296,6 +296,11 @@ check_placement -verbose
 
 take_out_changed_wires "kit ECO" [count_changes "kit ECO"]
 global_route -end_incremental -congestion_report_file $reports/kit_eco_congestion.rpt
+
+# The state to be routed, judged as the setup rounds judge it, for the record
+# beside the routed result's extraction
+puts "kit ECO: [read_wires $kit_dir/kit_eco_start.spef] changed nets estimated before routing"
+report_eco "kit ECO" kit_eco prerouted
 write_db $kit_dir/kit_eco_grt.odb
 
 # Routing continues in sessions of its own (flow/eco_route.py), then

@@ -11,7 +11,10 @@ from pathlib import Path
 
 SCALE = 1.10
 SCALED_LAYERS = ("M1", "M2", "M3", "M4")
-FOUR_INPUT_FAMILIES = ("AOI22", "AOI211", "AOI31", "OAI22", "OAI211", "OAI31")
+# The release bans four-input AOI and OAI gates. The compound gates A2O1A1I
+# and O2A1O1I are four-input inverting AND-OR and OR-AND gates too, so the
+# ban takes them in as well (the conservative reading).
+FOUR_INPUT_FAMILIES = ("AOI22", "AOI211", "AOI31", "OAI22", "OAI211", "OAI31", "A2O1A1I", "O2A1O1I")
 VT_NAMES = {"R": "RVT", "L": "LVT", "SL": "SLVT", "SRAM": "SRAM"}
 
 # Routed wire per layer on run 16 (um), from eco/kit_cost.tcl
@@ -166,9 +169,9 @@ def split_name(name):
 
 
 def four_input_family(base):
-    match = re.match(r"(AOI|OAI)(\d+)x", base)
-    if match and match.group(1) + match.group(2) in FOUR_INPUT_FAMILIES:
-        return match.group(1) + match.group(2)
+    match = re.match(r"((?:AOI|OAI)\d+|A2O1A1I|O2A1O1I)x", base)
+    if match and match.group(1) in FOUR_INPUT_FAMILIES:
+        return match.group(1)
     return None
 
 
@@ -463,8 +466,9 @@ def table_text(rows, barred, kit, library_count):
         "  the second rule bans them.",
         "- Every four-input AOI and OAI gate (AOI22, AOI211, AOI31, OAI22, OAI211,",
         "  OAI31) is banned in every Vt and drive. The compound gates A2O1A1I and",
-        "  O2A1O1I also have four inputs, but they are not in these families, so only",
-        "  the first rule applies to them.",
+        "  O2A1O1I are four-input inverting AND-OR and OR-AND gates as well, so the",
+        "  ban takes them in too, in every Vt and drive (the conservative reading of",
+        "  the release).",
         "",
         "Fill, tap and decap cells have no Liberty view and are not banned. Every Vt",
         "needs fill of its own flavour to close its implant rows, so the SLVT fill",

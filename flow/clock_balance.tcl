@@ -10,8 +10,12 @@
 # under the specification's 60 ps and 50 ps targets. The latest leaf nets are
 # taken at the 98th percentile of the leaf means before any buffer goes in,
 # so that neither a single late leaf nor the buffered leaves raise the target.
+# The window is 20 ps: with 30 ps the routed tree read a register spread of
+# 59.4 ps on extracted wires, and the ECOs then moved it by up to a few ps, so
+# the tree had no room left below the 60 ps target. The routed tree is held
+# to 55 ps (the specification's Clock trees section gives the room).
 set balance_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_L] 0]
-set balance_window 30.0
+set balance_window 20.0
 set balance_passes 6
 set balance_inserted 0
 

@@ -153,6 +153,9 @@ read_spef -corner fast $::env(BUILD)/9_eco_start.spef
 # target of 288 ps, the limit with 10% margin.
 global_route -start_incremental
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* ICG* DFFASRHQN* DFFL* SDFL* DHL* DLL*}
+# The registers keep their masters: a resized or swapped flop changes the
+# clock pin load of its leaf net, which the routed tree was balanced with.
+set_dont_use $register_masters
 mend_slew eco 1 288 320
 repair_setup_rounds ECO $::env(BUILD)/9_eco_start.spef 5
 foreach pass {2 3} { mend_slew eco $pass 288 320 }
@@ -195,6 +198,11 @@ check_placement -verbose
 
 take_out_changed_wires ECO [count_changes ECO]
 global_route -end_incremental -congestion_report_file $reports/9_eco_congestion.rpt
+
+# The state to be routed, judged as the setup rounds judge it, for the record
+# beside the routed result's extraction
+puts "ECO: [read_wires $::env(BUILD)/9_eco_start.spef] changed nets estimated before routing"
+report_eco ECO 9_eco prerouted
 write_db $::env(BUILD)/9_eco_grt.odb
 
 # Routing continues in sessions of its own (flow/eco_route.py), then

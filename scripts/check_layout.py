@@ -88,11 +88,14 @@ result("slvt share", slvt_share <= SLVT_LIMIT, f"{slvt_share:.1f}% ({counts['slv
 
 # Cell count
 placed = [inst for inst in cells if inst.isPlaced()]
+# Within 10% of the plan either way, so that a block shrunk by a setting
+# fails as well as one that grew.
+floor = PLANNED_CELLS * (1 - CELL_TOLERANCE)
 ceiling = PLANNED_CELLS * (1 + CELL_TOLERANCE)
 result("unplaced cells", len(placed) == len(cells), f"{len(cells) - len(placed)} of {len(cells)}", "none")
-result("placed cells", 0 < len(placed) <= ceiling,
+result("placed cells", floor <= len(placed) <= ceiling,
        f"{len(placed)}, {len(placed) / PLANNED_CELLS:.2f} of the planned {PLANNED_CELLS}",
-       f"at most {ceiling:.0f} ({PLANNED_CELLS} + {100 * CELL_TOLERANCE:.0f}%)")
+       f"{floor:.0f} to {ceiling:.0f} ({PLANNED_CELLS} within {100 * CELL_TOLERANCE:.0f}%)")
 
 print(f"{'FAILED' if failures else 'PASSED'}: {len(failures)} failed")
 sys.exit(1 if failures else 0)

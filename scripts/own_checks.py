@@ -13,10 +13,17 @@ CHECKS = {
     "floorplan": ["openroad", "-python", "-exit", "scripts/check_floorplan.py", f"{BUILD}/4_place.odb"],
     "layout": ["openroad", "-python", "-exit", "scripts/check_layout.py", f"{BUILD}/9_eco.odb"],
     "clocks": ["openroad", "-no_init", "-exit", "-threads", "4", "scripts/check_clocks.tcl"],
+    "kit_clocks": ["openroad", "-no_init", "-exit", "-threads", "4", "scripts/check_clocks.tcl"],
     "scan_flush": ["python3", "scripts/scan_flush.py", f"{BUILD}/9_eco.v"],
     "x_reset": ["python3", "scripts/x_reset.py"],
 }
-ENVIRONMENT = {"clocks": {"DB": f"{BUILD}/9_eco.odb", "SPEF": SPEF}}
+# The kit-update ECO's database is held to the same clock targets, with its
+# own extraction with the updated rules, made at the end of that ECO.
+KIT = os.environ.get("KIT", "build/kit")
+ENVIRONMENT = {
+    "clocks": {"DB": f"{BUILD}/9_eco.odb", "SPEF": SPEF},
+    "kit_clocks": {"DB": f"{KIT}/kit_eco.odb", "SPEF": f"{KIT}/kit_eco.spef"},
+}
 
 
 def item_name(text):
