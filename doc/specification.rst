@@ -647,11 +647,22 @@ its own. The builder balances the gated branches against the free ones only
 coarsely. With the correlated wire model, the mean arrivals of the 632 leaf
 nets of core_clk spread from 315 to 398 ps after the tree, while each leaf
 net is within a few ps, so the leaf nets are lined up after the tree. The
-98th percentile of the leaf means is taken as the top (376 ps in that run),
-and every leaf net whose mean lies more than 30 ps below it gets a BUFx4
-between its driver and its sinks, until none does. The specification's
-spread of 60 ps then holds the window of 30 ps, the few leaf nets above the
-top and the spread inside a leaf net.
+98th percentile of the leaf means is taken as the top, and every leaf net
+whose mean lies more than 20 ps below it gets a BUFx4 between its driver and
+its sinks, until none does. The specification's spread of 60 ps then holds
+the window of 20 ps, the few leaf nets above the top, the spread inside a
+leaf net and what routing and the ECOs add.
+
+The window leaves room for the ECOs. With a window of 30 ps the routed tree
+read a register spread of 59.4 ps on its extracted wires (run 41); the
+timing ECO took it to 60.1 ps (run 43), and the kit-update ECO moved
+sign-off's skew figure by another 0.5 ps (60.06 to 60.6 ps, run 49), so the
+ECOs moved the spread by up to 1.2 ps, through resized cells and rerouted
+nets beside the leaf nets. The routed tree is therefore held to 55 ps,
+which leaves four times that movement below the 60 ps target, and the
+window was narrowed to 20 ps to reach it. The ECOs keep every register's
+master, so no leaf net's clock pin load changes, and the spread is checked
+at the end of each ECO.
 
 In the first full pass the partial-sum branch ended one level deeper, and once
 routed its registers were clocked about 70 ps after the register mean, which

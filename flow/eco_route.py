@@ -95,10 +95,26 @@ def main() -> int:
     names_file = args.work / "extra_nets.txt"
     names: list[str] = []
 
-    # The router can stop with DRT-1231 on a pin of a net that the ECO left
-    # routed. Each such net is taken out too and the route starts again; after
-    # the last attempt every signal wire goes and the block is routed on its
-    # guides, which moves no cell.
+    # Nets that the ECO left routed but that join one pin at two places (the
+    # scan flops' SE bar) stop the router with DRT-1231 (flow/pin_bridges.py):
+    # their wires are taken out before the first attempt.
+    bridges = args.work / "pin_bridges.txt"
+    bridges.unlink(missing_ok=True)
+    with open(args.work / "pin_bridges.log", "w") as log:
+        run = subprocess.run(["openroad", "-python", "-exit", "flow/pin_bridges.py",
+                              str(args.in_odb.resolve()), str(bridges.resolve())],
+                             stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
+        log.write(run.stdout)
+    print("".join(line + "\n" for line in run.stdout.splitlines() if line.startswith("pin bridges")), end="", flush=True)
+    if run.returncode != 0 or not bridges.exists():
+        print(f"ECO route: the pin bridge check failed with status {run.returncode}", flush=True)
+        return 1
+    names += bridges.read_text().split()
+
+    # The router can still stop with DRT-1231 on a pin of a net that the ECO
+    # left routed. Each such net is taken out too and the route starts again;
+    # after the last attempt every signal wire goes and the block is routed on
+    # its guides, which moves no cell.
     reroute_all = False
     for attempt in range(1, args.attempts + 2):
         reroute_all = reroute_all or attempt > args.attempts

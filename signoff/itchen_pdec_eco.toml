@@ -63,6 +63,20 @@ start = "build/kit/frozen.odb"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the kit update is carried into the signed-off block by ECO, inside its fixed outline, pin plan and clock tree"
 
+# The specification's own target of the kit-update ECO: at least 95% of the
+# frozen block's standard cells stay at their place. The command counts the
+# cells moved and removed from its [frozen] comparison; its cells_moved
+# counts the same cells as eco/check_eco.py's moved ones on the pair of
+# databases compared in the records. The frozen block's count is not one of
+# the command's figures, so the bound is 5% of 81,000 cells, the fewest
+# placed cells that our own count check accepts (the plan of 90,000 less
+# 10%): it is never looser than 5% of the frozen block. eco/check_eco.py
+# stays the measure that the specification defines.
+[[goal]]
+figure = "eco_cells_moved_or_removed"
+value = "cells_moved + cells_removed"
+max = 4050
+
 [power]
 workload = "test=workload"
 
