@@ -38,7 +38,7 @@ REPAIR_KEY := $(call key,$(PLACE_KEY),flow/rc.tcl flow/repair.tcl flow/report.tc
 CTS_KEY := $(call key,$(REPAIR_KEY),constraints/func.sdc flow/corners.tcl flow/rc.tcl flow/cts.tcl flow/clock_balance.tcl)
 ROUTE_KEY := $(call key,$(CTS_KEY),flow/constant_gates.tcl flow/route.tcl)
 DROUTE_KEY := $(call key,$(ROUTE_KEY),flow/droute.tcl)
-ECO_KEY := $(call key,$(DROUTE_KEY),constraints/func.sdc constraints/shift.sdc flow/rc.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.py flow/eco_finish.tcl flow/eco_misses.py)
+ECO_KEY := $(call key,$(DROUTE_KEY),constraints/func.sdc constraints/shift.sdc flow/rc.tcl flow/eco.tcl flow/eco_common.tcl flow/eco_route.py flow/reroute_nets.py flow/eco_finish.tcl flow/eco_misses.py)
 GDS_KEY := $(call key,$(ECO_KEY),flow/config.mk)
 
 .PHONY: synth floorplan pdn place repair cts route droute eco gds ci-flow clean-flow keys

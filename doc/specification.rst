@@ -947,8 +947,12 @@ cell of the same function and footprint, and otherwise by an allowed cell of
 the same inputs with an inverter beside it. It then repairs setup, hold, slew
 and capacitance on the new extraction, as the timing ECO does (setup rounds
 on the re-read wires, load splits for slew; repair_design only if the block
-reads a capacitance miss), routes only the nets it changed, and ends with a
-closing round of Vt swaps on the extraction of the routed result. Registers
+reads a capacitance miss), routes the nets it changed and the routed nets
+that touch a pin's M2 shape (which the router cannot keep; see the run
+record Closing rounds, the leaf window and the ECO route, section DRT-1231 on
+pins with an M2 shape),
+and ends with a closing round of Vt swaps on the extraction of the routed
+result. Registers
 keep their masters, so that no leaf net of the clock tree changes its load.
 
 An instance of the frozen database stays when the ECO database holds an

@@ -11,7 +11,7 @@ KIT_REPORT := build/signoff/itchen_pdec_eco/report.json
 # The Liberty files are read but not keyed, as in synthesis: hashing the whole
 # library at every make would cost more than the update itself.
 KIT_KEY := $(call key,kit,eco/kit_update.py flow/rc.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(PLATFORM_DIR)/config.mk)
-KIT_ECO_KEY := $(call key,$(KIT_KEY) $(ECO_KEY),eco/kit_eco.tcl eco/kit_finish.tcl flow/eco_common.tcl flow/eco_route.py constraints/func.sdc flow/corners.tcl)
+KIT_ECO_KEY := $(call key,$(KIT_KEY) $(ECO_KEY),eco/kit_eco.tcl eco/kit_finish.tcl flow/eco_common.tcl flow/eco_route.py flow/reroute_nets.py constraints/func.sdc flow/corners.tcl)
 KIT_GDS_KEY := $(call key,$(KIT_ECO_KEY),flow/config.mk)
 
 .PHONY: kit kit-eco kit-check kit-signoff

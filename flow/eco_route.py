@@ -95,21 +95,21 @@ def main() -> int:
     names_file = args.work / "extra_nets.txt"
     names: list[str] = []
 
-    # Nets that the ECO left routed but that join one pin at two places (the
-    # scan flops' SE bar) stop the router with DRT-1231 (flow/pin_bridges.py):
-    # their wires are taken out before the first attempt.
-    bridges = args.work / "pin_bridges.txt"
-    bridges.unlink(missing_ok=True)
-    with open(args.work / "pin_bridges.log", "w") as log:
-        run = subprocess.run(["openroad", "-python", "-exit", "flow/pin_bridges.py",
-                              str(args.in_odb.resolve()), str(bridges.resolve())],
+    # Nets that the ECO left routed but that touch a pin's M2 shape can stop
+    # the router with DRT-1231 (flow/reroute_nets.py): their wires are taken
+    # out before the first attempt.
+    listed = args.work / "reroute_nets.txt"
+    listed.unlink(missing_ok=True)
+    with open(args.work / "reroute_nets.log", "w") as log:
+        run = subprocess.run(["openroad", "-python", "-exit", "flow/reroute_nets.py",
+                              str(args.in_odb.resolve()), str(listed.resolve())],
                              stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
         log.write(run.stdout)
-    print("".join(line + "\n" for line in run.stdout.splitlines() if line.startswith("pin bridges")), end="", flush=True)
-    if run.returncode != 0 or not bridges.exists():
-        print(f"ECO route: the pin bridge check failed with status {run.returncode}", flush=True)
+    print("".join(line + "\n" for line in run.stdout.splitlines() if line.startswith("reroute nets")), end="", flush=True)
+    if run.returncode != 0 or not listed.exists():
+        print(f"ECO route: the reroute-net check failed with status {run.returncode}", flush=True)
         return 1
-    names += bridges.read_text().split()
+    names += listed.read_text().split()
 
     # The router can still stop with DRT-1231 on a pin of a net that the ECO
     # left routed. Each such net is taken out too and the route starts again;

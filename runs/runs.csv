@@ -48,3 +48,10 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 47,11_release,88497,207.36 x 138.24,signoff,-3.4,-3.4,-7.6,,0,11384,53.0,,12.0,"kit ECO sign-off on run 46: SIGNOFF FAIL on slack (setup SS -3.4 ps on one endpoint; hold -7.5/-6.5/-7.6 ps on hwdata[16] input paths); 0 banned cells left, 99.69% kept in place"
 48,11_release,88539,207.36 x 138.24,eco,-3.4,-4.0,10.1,,0,11391,53.0,2.5,28.0,"kit ECO second round on run 46's result: re-read +32.8 ps after one setup round; 42 hold cells added, 4 resized; 65 nets routed to 0 violations; extracted: setup -3.41 ps, hold +14.4 and +10.1 ps"
 49,11_release,88539,207.36 x 138.24,signoff,-3.4,-4.0,10.1,,0,11391,53.0,2.5,12.0,"kit ECO sign-off on run 48: SIGNOFF OPEN, 28 passed, setup at SS -3.4 ps on 2 endpoints open; hold, slew, IR 2.43%, DRC, LVS and the frozen edge pass; 0 banned, 99.69% kept"
+50,12_closing_rounds,86426,207.36 x 138.24,droute,29.46,0.0,9.57,0,0,,,,60.0,"synthesis to detailed routing from an empty build folder (make repair, make droute) on 14 threads with the leaf window of 20 ps: 659 delay buffers; route-stage estimate +29.46/+9.57 ps; droute 37,797 to 0 violations, 666,029 um, 1,086,000 vias; own clock check on the extraction 52.9 ps (was 59.4)"
+51,12_closing_rounds,86593,207.36 x 138.24,eco,22.20,0.0,10.16,,0,11228,52.5,2.8,37.0,"timing ECO in make signoff: -89.91 ps before; rounds re-read -26.64 then +24.28 ps with changed nets estimated; 167 added, 407 resized, 56 moved; route stopped once on DRT-1231 at an SE pin (5.6 min), second attempt 12.5 min; extracted +22.20/+21.60/+10.16 ps, closing round no swap; spread 53.1 ps"
+52,12_closing_rounds,86593,207.36 x 138.24,signoff,22.2,0.0,10.16,0,0,11228,52.5,2.8,20.0,"frozen block's sign-off beside the kit ECO: SIGNOFF PASS, 28 passed; setup SS/TT/FF +22.2/+283.5/+407.4 ps; hold +21.6/+16.8/+10.2 ps; IR 2.43%; 77.8 mW; sign-off skew 53.1 ps"
+53,12_closing_rounds,88133,207.36 x 138.24,eco,19.32,0.0,10.01,,0,11335,52.8,2.4,148.0,"kit ECO: start -1.53 ps (cost 23.7 ps); 2,011 banned replaced; round 1 re-read +21.04 ps, routed at the third attempt (DRT-1231 at an SE and a D pin, 56 min lost), extracted -29.97 ps with 52 slew misses on one rerouted net, closing round +11.86 ps; round 2 (3 added, 2 resized, 11,705 M2-pin nets rerouted at the first attempt in 23 min): +19.32/+22.06/+10.01 ps, no slew miss; spread 54.3 ps"
+54,12_closing_rounds,88133,207.36 x 138.24,signoff,19.3,0.0,10.01,0,0,11335,52.8,2.4,19.0,"kit ECO sign-off, run by hand: every check passed but the stale pending row of release 1.0 (SIGNOFF FAIL on that row alone)"
+55,12_closing_rounds,88133,207.36 x 138.24,signoff,19.3,0.0,10.01,0,0,11335,52.8,2.4,19.0,"the same with signoff/pending empty and the goal on cells moved or removed as a share of the frozen block (0.28%): SIGNOFF PASS, 29 passed; figures recorded in runs/signoff.csv"
+56,12_closing_rounds,86593,207.36 x 138.24,signoff,22.2,0.0,10.16,0,0,11228,52.5,2.8,21.0,"signoff run --release on the frozen block (run 51 database), pending list empty: SIGNOFF PASS, 29 passed"

@@ -64,18 +64,19 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree"]
 reason = "the kit update is carried into the signed-off block by ECO, inside its fixed outline, pin plan and clock tree"
 
 # The specification's own target of the kit-update ECO: at least 95% of the
-# frozen block's standard cells stay at their place. The command counts the
-# cells moved and removed from its [frozen] comparison; its cells_moved
-# counts the same cells as eco/check_eco.py's moved ones on the pair of
-# databases compared in the records. The frozen block's count is not one of
-# the command's figures, so the bound is 5% of 81,000 cells, the fewest
-# placed cells that our own count check accepts (the plan of 90,000 less
-# 10%): it is never looser than 5% of the frozen block. eco/check_eco.py
-# stays the measure that the specification defines.
+# frozen block's standard cells stay at their place, so those moved and those
+# removed together make at most 5% of them. The command counts the cells
+# moved, removed and added from its [frozen] comparison, and placed_cells is
+# the ECO database's standard cells, so the frozen block had placed_cells -
+# cells_added + cells_removed of them. On the kit ECO of run 54 the command
+# counted 243 moved and 0 removed, as eco/check_eco.py does (243 moved, 0
+# turned, 0 removed), and placed_cells - cells_added gave the frozen block's
+# 86,593 cells. eco/check_eco.py stays the measure that the specification
+# defines.
 [[goal]]
-figure = "eco_cells_moved_or_removed"
-value = "cells_moved + cells_removed"
-max = 4050
+figure = "eco_moved_or_removed_pct"
+value = "(cells_moved + cells_removed) * 100.0 / (placed_cells - cells_added + cells_removed)"
+max = 5
 
 [power]
 workload = "test=workload"
