@@ -1,7 +1,7 @@
-Closing rounds, the leaf window and the ECO route (runs 50 to 54)
+Closing rounds, the leaf window and the ECO route (runs 50 to 57)
 ==================================================================
 
-This record covers one build of the whole block on commit d0965b4 and the
+This record covers one development build of the whole block on commit d0965b4 and the
 working tree after it (the pin-bridge check of flow/pin_bridges.py entered
 before the kit-update ECO's route; see below), from a build folder that began
 empty: ``make repair`` then ``make droute`` (run 50), then ``make signoff``
@@ -462,7 +462,7 @@ Release bars
 
 ``signoff run signoff/itchen_pdec.toml --release`` on the frozen block (run
 56, 6 jobs, its own --out) said SIGNOFF PASS, 29 checks passed, no item open. The same on the kit ECO (run 57, 8
-jobs) was still running when this record was written.
+jobs) said SIGNOFF PASS, 30 checks passed, no item open.
 
 The hand-off (build/handoff/frozen and build/handoff/eco) was gathered by
 hand with the commands of the handoff target, since make would have started
@@ -476,7 +476,7 @@ Before and after
 
    * - Figure
      - Release 1.0 (runs 41 to 49)
-     - This build (runs 50 to 55)
+     - This build (runs 50 to 57)
    * - core_clk spread, routed / after the timing ECO / after the kit ECO
      - 59.4 / 60.1 (miss) / not checked (sign-off's figure 60.6) ps
      - 52.9 / 53.1 / 54.3 ps

@@ -55,3 +55,4 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 54,12_closing_rounds,88133,207.36 x 138.24,signoff,19.3,0.0,10.01,0,0,11335,52.8,2.4,19.0,"kit ECO sign-off, run by hand: every check passed but the stale pending row of release 1.0 (SIGNOFF FAIL on that row alone)"
 55,12_closing_rounds,88133,207.36 x 138.24,signoff,19.3,0.0,10.01,0,0,11335,52.8,2.4,19.0,"the same with signoff/pending empty and the goal on cells moved or removed as a share of the frozen block (0.28%): SIGNOFF PASS, 29 passed; figures recorded in runs/signoff.csv"
 56,12_closing_rounds,86593,207.36 x 138.24,signoff,22.2,0.0,10.16,0,0,11228,52.5,2.8,21.0,"signoff run --release on the frozen block (run 51 database), pending list empty: SIGNOFF PASS, 29 passed"
+57,12_closing_rounds,88133,207.36 x 138.24,signoff,19.3,0.0,10.01,0,0,11335,52.8,2.4,22.0,"signoff run --release on the kit ECO (second round database), pending list empty: SIGNOFF PASS, 30 passed"

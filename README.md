@@ -34,7 +34,7 @@ router cannot keep; commits 08a9ec3 and after), and the kit ECO's views and
 sign-off were run by hand after the stopped `make signoff` had begun to
 build the kit ECO again for those changed scripts. The frozen block's
 sign-off (run 52) said SIGNOFF PASS; the kit-update ECO's sign-off (run 54)
-said SIGNOFF PASS after its pending list was emptied (run 55; run 54 failed only on the stale pending row of release 1.0). `signoff run --release` passes on the frozen block (run 56, 29 checks passed); on the kit ECO it was still running when this was written (run 57).
+said SIGNOFF PASS after its pending list was emptied (run 55; run 54 failed only on the stale pending row of release 1.0). `signoff run --release` passes on both: the frozen block (run 56, 29 checks passed) and the kit ECO (run 57, 30 checks passed).
 
 | Target | Specification | Frozen block (runs 51, 52) | Kit-update ECO (runs 53, 54) |
 |---|---|---|---|
