@@ -291,7 +291,9 @@ module pdec_regs (
   // A round trip raises the request, waits for the acknowledge, drops the
   // request and counts once the acknowledge has fallen again. The ack's
   // synchronizer resets to 1, so that an acknowledge still high from before
-  // a fabric reset is waited out rather than taken as an answer.
+  // a fabric reset is waited out rather than taken as an answer. A trip
+  // starts only after the cycle in which the last one completed, so once IDLE
+  // is confirmed no trip is open whose answer a core reset could clear.
   logic idle_request;
   logic idle_ack_seen;
   logic trip_open;
@@ -299,7 +301,7 @@ module pdec_regs (
   logic trip_end;
 
   assign trip_busy = idle_request || idle_ack_seen;
-  assign trip_starting = !trip_busy && !enable && !idle_confirmed && !(write_done && write_ctrl);
+  assign trip_starting = !trip_busy && !trip_open && !enable && !idle_confirmed && !(write_done && write_ctrl);
   assign trip_end = trip_open && !trip_busy;
   assign trip_complete = trip_end && !trip_discard;
 

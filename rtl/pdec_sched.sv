@@ -513,7 +513,7 @@ module pdec_sched #(
 
   // Leaves and sub-code ends
   logic [2:0] pending_level;
-  logic [5:0] unfrozen_count;
+  logic [6:0] unfrozen_count;
   logic [2:0] subcode;
   logic       commit_pending;
   logic [2:0] commit_subcode;
@@ -522,7 +522,7 @@ module pdec_sched #(
   logic       last_subcode;
 
   assign subcode_end = advance && pe_subcode_end;
-  assign subcode_crc = unfrozen_count >= 6'd7;
+  assign subcode_crc = unfrozen_count >= 7'd7;
   assign last_subcode = subcode == 3'(((2 << size) - 1));
   assign commit_start = commit_pending && advance;
 
@@ -580,12 +580,12 @@ module pdec_sched #(
   always_ff @(posedge clk)
     if (!rst_n || start_frame) begin
       subcode <= 3'd0;
-      unfrozen_count <= 6'd0;
+      unfrozen_count <= 7'd0;
     end else if (subcode_end) begin
       subcode <= subcode + 3'd1;
-      unfrozen_count <= 6'd0;
+      unfrozen_count <= 7'd0;
     end else if (pe_leaf && !pe_frozen)
-      unfrozen_count <= unfrozen_count + 6'd1;
+      unfrozen_count <= unfrozen_count + 7'd1;
 
   always_ff @(posedge clk)
     if (subcode_end)
@@ -599,7 +599,10 @@ module pdec_sched #(
   logic [3:0]  pending_subcodes;
   logic        start_decoded;
 
-  assign start_decoded = tb_pending && !commit_pending && !commit_busy && tb_ready;
+  // A decoded frame goes to the traceback once its own last commit has ended.
+  // While the pipeline is held, the commit that waits is the next frame's
+  // first, which waits for this hand-over, so it does not delay it.
+  assign start_decoded = tb_pending && tb_ready && !commit_busy && (!commit_pending || hold);
 
   always_ff @(posedge clk)
     if (!rst_n)
