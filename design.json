@@ -65,7 +65,8 @@
       "+test=errors",
       "+test=umax",
       "+test=stall",
-      "+test=corners"
+      "+test=corners",
+      "+test=unfrozen"
     ]
   },
   "spec": "doc/specification.rst",

@@ -137,9 +137,13 @@ or the model check that shows the case.
 Findings after RTL freeze
 -------------------------
 
-One fault was found after the RTL freeze, by gate-level simulation in the
-sign-off run before the first ECO (run 33 in runs/runs.csv). The RTL was
-changed for it, and the specification's Core reset section gives the rule.
+Four faults were found after the RTL freeze. R19 was found by gate-level
+simulation in the sign-off run before the first ECO (run 33 in
+runs/runs.csv). R20 to R22 were found by tests at the block's ports, written
+from the specification, the interface and the integration notes, on the
+release 1.0 RTL. The RTL was changed for each, because each breaks a rule
+that the documents give (the rule is named in the row), and the block was
+laid out again from the changed RTL.
 
 .. list-table::
    :header-rows: 1
@@ -161,4 +165,36 @@ changed for it, and the specification's Core reset section gives the rule.
        synchronized reset.
      - sign-off gate-level simulation of the synthesized netlist from random
        start 2
-
+   * - R20
+     - serious
+     - A sub-code with all 64 positions unfrozen ended without its CRC check,
+       because the sequencer counted its unfrozen leaves in six bits and the
+       64th wrapped the count to 0. A path that failed its CRC survived and
+       could be delivered with ``out_crc_ok`` = 1 (specification, CRC per
+       sub-code).
+     - The count has seven bits.
+     - ``unfrozen`` (fully unfrozen sub-codes at N = 128,
+       256 and 512 whose best path fails its CRC)
+   * - R21
+     - serious
+     - With a decoded frame waiting for the traceback, which still sent the
+       frame before it to a stalled sink, the next frame reached its first
+       sub-code end and held its first commit. The waiting frame's hand-over
+       required that no commit be pending, so each waited for the other and
+       the block stopped for good once the sink resumed (integration notes,
+       Sink).
+     - While the pipeline is held, the hand-over ignores the held commit,
+       which belongs to the next frame. It still waits for a commit in
+       progress.
+     - ``stall`` (four N = 128 frames queued behind a sink
+       that pauses 1,500 cycles after the first beat, eight behind one that
+       takes a beat every 400 cycles)
+   * - R22
+     - minor
+     - The register file started a new idle round trip in the cycle in which
+       one completed and set STATUS.IDLE. A core reset during that extra trip
+       cleared its answer, and IDLE fell when the trip completed
+       (specification, Crossings).
+     - A round trip starts only when none is open.
+     - ``core_reset`` (core reset swept from 0 to 30 ns
+       after the read that confirms IDLE, STATUS read throughout)

@@ -369,6 +369,93 @@ def corners():
     return case
 
 
+# Fully unfrozen sub-codes
+
+class FullSubcodeWatch(model.Decoder):
+    """Notes every fully unfrozen sub-code whose lowest-metric path fails its CRC before pruning."""
+
+    def run(self, channel):
+        self.best_failing = []
+        return super().run(channel)
+
+    def subcode_end(self, subcode):
+        active = [slot for slot, path in enumerate(self.slots) if path]
+        best = min(active, key=lambda slot: (self.slots[slot].metric, slot))
+        if self.counts[subcode] == model.SUBCODE_SIZE and self.slots[best].crc:
+            self.best_failing.append(subcode)
+        super().subcode_end(subcode)
+
+
+def unchecked_decode(llrs, frozen):
+    """Decoding that skips the CRC of every fully unfrozen sub-code, as a U_s count held in six bits would."""
+    decoder = model.Decoder(frozen, len(llrs))
+    decoder.counts = [count % model.SUBCODE_SIZE for count in decoder.counts]
+    return decoder.run(llrs)
+
+
+def full_subcode_check(frozen, llrs):
+    """Fully unfrozen sub-codes whose best path fails its CRC, those in which every path fails, and
+    whether the output differs from a decode that leaves their CRC out."""
+    size = len(llrs)
+    watch = FullSubcodeWatch(frozen[:size], size)
+    decoded = watch.run(llrs)
+    all_failed = [subcode for subcode, _ in decoded.failed if subcode in watch.best_failing]
+    differs = decoded.beats() != unchecked_decode(llrs, frozen[:size]).beats()
+    return watch.best_failing, all_failed, differs
+
+
+def best_path_fails(frozen, recovered):
+    def wanted(decoded, u, llrs):
+        best_failing, all_failed, differs = full_subcode_check(frozen, llrs)
+        if not differs:
+            return False
+        if recovered:
+            return len(best_failing) > len(all_failed) and decoded.words == model.subcode_words(u)
+        return bool(all_failed)
+    return wanted
+
+
+def full_subcode_note(frozen, llrs):
+    best_failing, all_failed, _ = full_subcode_check(frozen, llrs)
+    kept = [subcode for subcode in best_failing if subcode not in all_failed]
+    return ", the best path fails the CRC of sub-code " + " and ".join(map(str, kept)) if kept else ""
+
+
+def unfrozen():
+    counts = {0: [64, 64, 0, 0, 0, 0, 0, 0], 1: [64, 20, 64, 40, 7, 64, 0, 64]}
+    case = CaseFile("unfrozen", [
+        "Sub-codes with all 64 positions unfrozen, which carry a CRC like any other with U_s >= 7.",
+        "Profile 0 has U_s " + " ".join(map(str, counts[0])) + " and profile 1 U_s "
+        + " ".join(map(str, counts[1])) + ".",
+        "Each noisy frame's seed is the first from a fixed start whose lowest-metric path fails the CRC",
+        "at the end of a fully unfrozen sub-code, so that its output differs from a decode that skips",
+        "that CRC."], 0xc0)
+    for profile, profile_counts in counts.items():
+        case.mask(profile, subcode_mask(profile_counts))
+    profiles = case.profiles
+
+    case.good_frame(0, 0, 1100)
+
+    # every LLR -32
+    llrs = [model.CHANNEL_MIN] * 128
+    tag, result = case.frame(0, 0, llr_stream(llrs))
+    case.notes.append(f"  {describe(tag, result)} (every LLR -32){full_subcode_note(profiles[0], llrs)}")
+
+    # noisy frames: size code, profile, Es/N0, whether the list recovers the sent bits, count
+    plan = [(0, 0, 5.0, True, 1), (0, 0, 3.0, False, 1), (1, 1, 5.0, True, 2), (2, 1, 6.0, True, 2),
+            (2, 1, 3.0, False, 1)]
+    for start, (size_code, profile, snr_db, recovered, count) in enumerate(plan):
+        frozen = profiles[profile]
+        size = model.SIZE_CODES[size_code]
+        seed = 1200 + 100 * start
+        for _ in range(count):
+            seed = find_seed(frozen, size, snr_db, seed, best_path_fails(frozen, recovered))
+            _, llrs = build_frame(frozen, size, seed, snr_db)
+            case.good_frame(size_code, profile, seed, snr_db, full_subcode_note(frozen, llrs))
+            seed += 1
+    return case
+
+
 def umax():
     case = CaseFile("umax", [
         f"The worst mask at U_max = {U_MAX} ({U_MAX_CYCLES} cycles at N = 512), and the worst mask at",
@@ -384,7 +471,7 @@ def umax():
 def main():
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     start = time.monotonic()
-    for build in (workload, mixed, review, errors, umax, corners):
+    for build in (workload, mixed, review, errors, umax, corners, unfrozen):
         case = build()
         path = case.write()
         print(f"{path.relative_to(CASE_DIR.parent.parent)}: {path.stat().st_size} bytes, "

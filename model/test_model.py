@@ -340,3 +340,24 @@ def test_corner_frames_leave_slot_seven():
         assert frame.outputs[0][2] != 0
         frames += 1
     assert frames == 5
+
+
+def test_unfrozen_frames_need_the_full_subcode_crc():
+    import make_cases
+
+    profiles = [None, None]
+    frames = 0
+    for record in model.read_cases(CASE_DIR / "unfrozen.txt"):
+        if record[0] == "M":
+            profiles[record[1]] = record[2]
+        if record[0] != "F":
+            continue
+        frame = record[1]
+        if frame.noiseless:
+            continue
+        channel = [llr for beat in frame.llr_beats for llr in model.unpack_beat(beat)]
+        best_failing, _, differs = make_cases.full_subcode_check(profiles[frame.profile], channel)
+        assert best_failing and differs
+        frames += 1
+    assert frames == 8
+    assert 64 in model.unfrozen_counts(profiles[0], 128) and 64 in model.unfrozen_counts(profiles[1], 512)

@@ -20,6 +20,7 @@ module itchen_pdec_tb;
   localparam int READY_RANDOM = 2;
   localparam int READY_NEVER  = 3;
   localparam int READY_STALL  = 4;
+  localparam int READY_PACED  = 5;
 
   localparam int CYCLE_BOUND = 2400;
 
@@ -396,6 +397,9 @@ module itchen_pdec_tb;
   int  desc_gap_percent = 0;
   int  ready_mode = READY_ALWAYS;
   int  ready_percent = 50;
+  int  ready_pause = 0;
+  int  pauses_left = 0;
+  int unsigned ready_resume = 0;
   bit  llr_offered = 1'b0;
   bit  desc_offered = 1'b0;
   bit  desc_blocked = 1'b0;
@@ -574,6 +578,7 @@ module itchen_pdec_tb;
       READY_TOGGLE: out_ready = !out_ready;
       READY_RANDOM: out_ready = $urandom_range(99) < ready_percent;
       READY_STALL:  out_ready = core_cycle % 1024 >= 960;
+      READY_PACED:  out_ready = core_cycle >= ready_resume;
       default:      out_ready = 1'b0;
     endcase
 
@@ -582,8 +587,13 @@ module itchen_pdec_tb;
     held_valid = core_rst_sync_n && out_valid && !out_ready;
     held_beat = beat;
 
-    if (out_valid && out_ready)
+    if (out_valid && out_ready) begin
       take_beat();
+      if (ready_mode == READY_PACED && pauses_left > 0) begin
+        ready_resume = core_cycle + ready_pause;
+        pauses_left--;
+      end
+    end
   endfunction
 
   // Every input changes at the falling edge, where the handshake that the
@@ -1092,10 +1102,52 @@ module itchen_pdec_tb;
     load_cases("mixed.txt");
     ready_mode = READY_STALL;
     run_cases(1'b0);
+    run_paced_sink(4, 1500, 1);
+    run_paced_sink(8, 400, 1 << 30);
+  endtask
+
+  // N = 128 frames queue back to back behind a sink that pauses for pause
+  // cycles after each of its first pauses beats. With the first frame's last
+  // beat held, the second frame waits for the traceback and the third for the
+  // second at its first sub-code end.
+  task automatic run_paced_sink(int count, int pause, int pauses);
+    int short_frames[$];
+
+    foreach (frame_tag[f])
+      if (frame_decoded[f] && frame_size[f] == 0 && frame_mask_version[f] == mask_version[frame_profile[f]])
+        short_frames.push_back(f);
+    if (short_frames.size() == 0) begin
+      fail("no N = 128 frame matches the final masks");
+      return;
+    end
+
+    clear_streams();
+    for (int i = 0; i < count; i++)
+      add_frame(short_frames[i % short_frames.size()]);
+    ready_mode = READY_PACED;
+    ready_pause = pause;
+    pauses_left = pauses;
+    ready_resume = 0;
+    wait_streams();
+    $display("sink pausing %0d cycles: %0d frames out, the last beat %0d cycles after the first", pause,
+             done_entry.size(), done_last_cycle[done_entry.size() - 1] - done_cycle[0]);
+
+    // the premise: three frames in before the first beat, and that beat's frame held by the pause
+    for (int entry = 0; entry < 3; entry++)
+      if (ready_cycle(entry) >= done_cycle[0])
+        fail($sformatf("frame %0d of %0d was not in before the first output beat", entry, count));
+    if (done_last_cycle[0] - done_cycle[0] < pause)
+      fail($sformatf("the first frame's beats came %0d cycles apart, the sink paused for %0d",
+                     done_last_cycle[0] - done_cycle[0], pause));
   endtask
 
   task automatic run_corners();
     load_cases("corners.txt");
+    run_cases(1'b1);
+  endtask
+
+  task automatic run_unfrozen();
+    load_cases("unfrozen.txt");
     run_cases(1'b1);
   endtask
 
@@ -1231,6 +1283,70 @@ module itchen_pdec_tb;
     wait_streams();
     if (done_entry.size() != 1)
       fail("no frame decoded after the reset in test mode");
+
+    // core reset just after idle is confirmed
+    for (int lead = 0; lead < 2; lead++)
+      for (int step = 0; step <= 48; step++)
+        reset_after_idle(lead, step * core_period_ns / 2.0);
+  endtask
+
+  // Starts on a falling hclk edge, so that reads follow each other without a
+  // gap.
+  task automatic read_status_now(output logic [31:0] value);
+    bus_set(0, STATUS, 1'b0);
+    bus_go(1, 1'b1);
+    value = bus_rdata[0];
+  endtask
+
+  // STATUS is polled back to back from lead hclk cycles after a CTRL write,
+  // and core_rst_n falls offset_ns after the data phase of the read that first
+  // shows IDLE. Reads go on until CORE_READY has fallen and risen again, and
+  // IDLE must read 1 in each. The reset is timed from the read data as the
+  // master samples it, a cycle before the read returns, so that the sweep
+  // starts right at the confirmation.
+  task automatic reset_after_idle(int lead, real offset_ns);
+    logic [31:0] value = '0;
+    bit pulse_done = 1'b0;
+    bit reset_seen = 1'b0;
+    int reads = 0;
+    string when = $sformatf("core_rst_n fell %0.3f ns after the data phase of the read that confirmed idle (lead %0d)",
+                            offset_ns, lead);
+
+    bus_write_word(CTRL, 32'h0);
+    bus_rdata[0] = '0;
+    repeat (lead) @(negedge hclk);
+    fork
+      begin
+        wait (bus_rdata[0][1] === 1'b1);
+        #(offset_ns);
+        core_rst_n = 1'b0;
+        repeat (8) @(negedge core_clk);
+        #(0.37 * core_period_ns);
+        core_rst_n = 1'b1;
+        pulse_done = 1'b1;
+      end
+      begin
+        for (int i = 0; i < 400 && !value[1]; i++)
+          read_status_now(value);
+        if (!value[1]) begin
+          fail("STATUS.IDLE never set");
+          finish_run();
+        end
+        do begin
+          read_status_now(value);
+          reads++;
+          if (!value[0])
+            reset_seen = 1'b1;
+          if (value !== (value[0] ? 32'h3 : 32'h2))
+            fail($sformatf("STATUS reads %08h in read %0d after the one that confirmed idle; %s", value, reads, when));
+        end while (!(pulse_done && reset_seen && value[0]) && reads < 40);
+      end
+    join
+
+    if (!reset_seen || !value[0])
+      fail({"STATUS.CORE_READY did not fall and rise again; ", when});
+    bus_check(STATUS, 32'h3, {"(after the core reset; ", when, ")"});
+    bus_write_word(mask_address(0, 0), model_mask[0][0]);
   endtask
 
   // In test mode core_rst_sync_n follows core_rst_n without a clock edge. The
@@ -1615,7 +1731,7 @@ module itchen_pdec_tb;
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
     if (!(test_name inside {"workload", "mixed", "backpressure", "core_reset", "fabric_reset", "ahb", "review",
-                            "errors", "umax", "stall", "corners"})) begin
+                            "errors", "umax", "stall", "corners", "unfrozen"})) begin
       fail({"unknown test ", test_name});
       finish_run();
     end
@@ -1713,6 +1829,14 @@ module itchen_pdec_tb;
     wait (started);
     if (test_name == "corners") begin
       run_corners();
+      finished = 1'b1;
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "unfrozen") begin
+      run_unfrozen();
       finished = 1'b1;
     end
   end
