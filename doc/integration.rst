@@ -68,7 +68,8 @@ a single beat with ``out_first`` and ``out_last`` set and ``out_metric`` =
 0xFFFF.
 
 ``out_ready`` may toggle in any cycle. The block does not repeat or lose a
-beat.
+beat. Once ``out_valid`` is high, it and the beat hold until ``out_ready``
+takes the beat, except in a core reset.
 
 Software
 --------

@@ -27,7 +27,9 @@ Ports
      - out
      - 1
      - core_clk
-     - the beat is taken when both are high at a rising edge
+     - the beat is taken when both are high at a rising edge. It does not
+       depend on ENABLE, so beats are taken while decoding is disabled until
+       both channel-buffer slots and the skid buffer are full
    * - ``llr_data``
      - in
      - 96
@@ -57,7 +59,9 @@ Ports
      - out, in
      - 1, 1
      - core_clk
-     - output handshake; ``out_ready`` loads the output register directly
+     - output handshake; ``out_ready`` loads the output register directly.
+       Once ``out_valid`` is high, it and the beat hold until ``out_ready``
+       takes the beat, except in a core reset
    * - ``out_data``
      - out
      - 64
@@ -119,7 +123,7 @@ Registers
 ---------
 
 Every register is 32 bits wide and takes only word accesses (``hsize`` = 2,
-``haddr[1:0]`` = 0). Every write has one wait state.
+``haddr[1:0]`` = 0). Every write has one wait state, and reads have none.
 
 .. list-table::
    :header-rows: 1
@@ -136,7 +140,10 @@ Every register is 32 bits wide and takes only word accesses (``hsize`` = 2,
      - STATUS
      - RO
      - bit 0 CORE_READY (core out of reset), bit 1 IDLE (idle confirmed by a
-       round trip since the last CTRL write)
+       round trip since the last CTRL write). CORE_READY follows the core
+       reset state through a two-flop synchronizer on hclk, so it reads 0 in
+       a transfer whose address phase is in the first two cycles after
+       ``hresetn`` is released
    * - 0x008
      - IRQ_PENDING
      - RW1C
@@ -167,7 +174,8 @@ Every register is 32 bits wide and takes only word accesses (``hsize`` = 2,
      - RW
      - profile 1, as MASK0
 
-An unloaded mask word reads 0.
+An unloaded mask word reads 0. Bits that the table does not list read 0,
+and writes to them are ignored.
 
 IRQ_PENDING.FRAME_DONE is set when the last beat of any frame is accepted,
 reported frames included. CRC_FAIL is set with it for a decoded frame with

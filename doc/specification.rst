@@ -378,14 +378,21 @@ and spreads the others evenly over the sub-codes, most reliable first. The regis
 enable decoding while either profile has more than U_max unfrozen positions,
 so every decoded 512-bit frame meets the bound.
 
+U_max is 328 at every supported ``PES_PER_PATH``. At P = 2 the tree alone
+costs 2,368 cycles, and the worst mask at U_max takes 3,168 cycles at
+N = 512.
+
 Measuring the decode time
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The sequencer starts the next frame's first channel-buffer read in the cycle
-after the last sub-code end whenever that frame is ready. Traceback latency is
-the same for every frame of one size, so while neither the demapper nor the
-sink makes the decoder wait, the interval between the first output beats of
-two consecutive frames equals the later frame's C. The testbench measures it
+after the last sub-code end whenever that frame is ready. A frame that
+becomes ready while the block is idle starts its first channel-buffer read at
+most five cycles after the later of its descriptor's and its last beat's
+acceptance. Traceback latency is the same for every frame of one size, so
+while neither the demapper nor the sink makes the decoder wait, the interval
+between the first output beats of two consecutive frames of one size equals
+the later frame's C. The testbench measures it
 there and prints the largest value for N = 512 as ``FIGURE cycles_n512 C``.
 
 Reported frames in the output order
@@ -421,6 +428,9 @@ If the earlier frame's last beat is accepted in cycle c, then:
      - c + 4
    * - next frame's first beat
      - c + 4 + C + S + 19
+
+Cycle c ends with the rising edge at which the beat is accepted, and cycle
+c + k ends with the k-th edge after it.
 
 C and S are those of the next frame. For example, an N = 128 frame of
 C = 542 behind a reported frame gives its first beat 563 cycles after the
@@ -506,7 +516,7 @@ Crossings
 A mask write is accepted only while ENABLE is 0 and an idle round trip, started
 after the last CTRL write, has shown the core idle with ENABLE seen as 0. While
 ENABLE is 0 and idle is not confirmed, the slave starts round trips on its
-own. A round trip in flight when CTRL is written is discarded. After a fabric
+own, each in a cycle after the one before has completed. A round trip in flight when CTRL is written is discarded. After a fabric
 reset idle is unconfirmed, so a new round trip must complete before any mask
 write.
 
@@ -526,6 +536,10 @@ ENABLE has been seen as 0 for two cycles (``desc_ready`` is registered).
 LLR beats that wait for their descriptor do not make the core busy. Round
 trips run only while ENABLE is 0, and a core reset does not change
 STATUS.IDLE.
+
+An event is in IRQ_PENDING at most 16 hclk cycles plus 16 core_clk cycles
+after the last beat is accepted. STATUS.IDLE reads 1 at most 40 hclk cycles
+plus 40 core_clk cycles after the core becomes idle with ENABLE 0.
 
 Test
 ~~~~
@@ -1095,7 +1109,8 @@ Sequencer to traceback
        At the first sub-code end of a frame the sequencer holds its whole
        pipeline while ``tb_busy`` is high or its own ``tb_start`` is still
        waiting for ``tb_ready``, and that stall counts as contention.
-       ``tb_start`` follows the last commit write of the frame
+       ``tb_start`` follows the last commit write of the frame. It does not
+       wait for the held first commit of the next frame
    * - ``idle``
      - traceback
      - nothing to send
