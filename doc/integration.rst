@@ -179,7 +179,7 @@ Clock insertion and port timing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mean clock arrival at the registers, from the clock port, in the frozen
-block's sign-off (run 52 in the run table):
+block's sign-off (run 60 in the run table):
 
 .. list-table::
    :header-rows: 1
@@ -189,16 +189,16 @@ block's sign-off (run 52 in the run table):
      - TT
      - FF
    * - ``core_clk``
-     - 319.9 ps
-     - 235.4 ps
-     - 187.7 ps
+     - 322.6 ps
+     - 237.1 ps
+     - 189.3 ps
    * - ``hclk``
-     - 230.8 ps
-     - 171.2 ps
-     - 139.4 ps
+     - 230.9 ps
+     - 172.5 ps
+     - 141.0 ps
 
 The input budget of 0.5 ns and the output budget of 0.56 ns count from that
-mean arrival. The registers on port paths lie within 26.0 ps of it (the
+mean arrival. The registers on port paths lie within 22.5 ps of it (the
 sign-off's port skew). The SoC balances its tree to the block's insertion
 delay at its own corner.
 
@@ -211,15 +211,15 @@ typical timing view only, used at every corner under a 10% derate, so the
 slack of every path into or out of an SRAM, the macros' input hold among
 them, is an estimate; the worst setup and hold paths quoted here do not
 touch an SRAM. The macros' power is what their Liberty states, so the power
-figure, 86% of which is the SRAMs' (66.8 of 77.8 mW in run 52), and the IR drop that follows from
+figure, 86% of which is the SRAMs' (66.8 of 77.7 mW in run 60), and the IR drop that follows from
 it are estimates as well.
 
 Supplies and IR drop
 ~~~~~~~~~~~~~~~~~~~~
 
 One supply, VDD and VSS. The frozen block's static drop with ideal supplies
-at its M9 pins is 2.43% on VDD (17.0 mV) and 1.36% on VSS (9.6 mV), both at
-their worst at path 0's LLR bank (sched/path[0].unit/bank/macro), for 77.8 mW
+at its M9 pins is 2.42% on VDD (17.0 mV) and 1.36% on VSS (9.6 mV), both at
+their worst at path 0's LLR bank (sched/path[0].unit/bank/macro), for 77.7 mW
 of power in the bench's workload (66.8 mW of it in the SRAMs), both
 estimates. The SoC's
 grid adds its own drop above the pins.
@@ -235,8 +235,8 @@ floorplan serves both. They differ in:
    :header-rows: 1
 
    * - Item
-     - Frozen (run 52)
-     - Kit-update ECO (run 55)
+     - Frozen (run 60)
+     - Kit-update ECO (run 62)
    * - Kit
      - the installed ASAP7 kit
      - the updated kit: 151 banned cells, M1 to M4 capacitance 10% higher
@@ -245,25 +245,25 @@ floorplan serves both. They differ in:
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - Netlist
-     - 86,593 placed cells
-     - 88,133 placed cells; 2,011 banned instances replaced, 99.72% of the
+     - 86,084 placed cells
+     - 87,689 placed cells; 1,780 banned instances replaced, 99.69% of the
        frozen cells at their frozen place
    * - Setup, func, SS
-     - +22.2 ps
-     - +19.3 ps
+     - +11.5 ps
+     - +13.5 ps
    * - Hold, func and shift, FF
-     - +10.2 ps
-     - +10.0 ps
+     - +8.4 ps
+     - +9.8 ps
    * - Output setup at SS, shift mode
-     - +1,509 ps
-     - +1,483 ps
+     - +1,514 ps
+     - +1,506 ps
    * - Port skew at SS
-     - 26.0 ps
-     - 26.7 ps
+     - 22.5 ps
+     - 22.9 ps
    * - Power, IR drop on VDD
-     - 77.8 mW, 2.43% (estimates)
-     - 78.0 mW, 2.43% (estimates)
+     - 77.7 mW, 2.42% (estimates)
+     - 77.9 mW, 2.42% (estimates)
 
 The ECO keeps the tree's cells, so the insertion delays above hold for both
-within 4.5 ps (the kit ECO's core_clk mean is 324.4 ps at SS, 238.5 ps at TT
-and 190.0 ps at FF, with the updated rules).
+within 4.7 ps (the kit ECO's core_clk mean is 327.3 ps at SS, 240.3 ps at TT
+and 191.7 ps at FF, with the updated rules).

@@ -890,7 +890,7 @@ Size
 ----
 
 The requirements estimated about 50,000 placed cells. At ``PES_PER_PATH`` = 4,
-the only value that meets the 2,400-cycle bound, synthesis gives 83,977 cells,
+the only value that meets the 2,400-cycle bound, synthesis gives 83,263 cells,
 and we plan the block at 90,000 placed cells: the synthesized netlist plus
 what placement, repair and the clock trees add (port buffers, hold buffers
 on the SRAM inputs and scan links, and the trees, about 7%). The units
@@ -903,21 +903,21 @@ contribute as follows.
      - Synthesized cells
    * - PE array (eight ``pdec_path`` with 32 ``pdec_pe``, ``pdec_llr_xbar``,
        ``pdec_sched``)
-     - 42,424
+     - 42,216
    * - Partial sums (``pdec_psum``)
-     - 16,593
+     - 16,095
    * - Metrics, sort and CRC (``pdec_metric``)
      - 14,981
    * - Registers (``pdec_regs``)
-     - 4,360
+     - 4,313
    * - Input stage (``pdec_input``)
      - 3,795
    * - Traceback (``pdec_traceback``)
      - 1,627
    * - Synchronizers, clock gates, wrappers and top
-     - 197
+     - 236
    * - Total
-     - 83,977
+     - 83,263
 
 Synthesis keeps every RTL register as one flop under its RTL name, so that
 sign-off can pair them: the sequencer's two state registers are not recoded,

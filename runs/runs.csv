@@ -56,3 +56,11 @@ run,record,netlist_cells,core_um,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_u
 55,12_closing_rounds,88133,207.36 x 138.24,signoff,19.3,0.0,10.01,0,0,11335,52.8,2.4,19.0,"the same with signoff/pending empty and the goal on cells moved or removed as a share of the frozen block (0.28%): SIGNOFF PASS, 29 passed; figures recorded in runs/signoff.csv"
 56,12_closing_rounds,86593,207.36 x 138.24,signoff,22.2,0.0,10.16,0,0,11228,52.5,2.8,21.0,"signoff run --release on the frozen block (run 51 database), pending list empty: SIGNOFF PASS, 29 passed"
 57,12_closing_rounds,88133,207.36 x 138.24,signoff,19.3,0.0,10.01,0,0,11335,52.8,2.4,22.0,"signoff run --release on the kit ECO (second round database), pending list empty: SIGNOFF PASS, 30 passed"
+58,13_release_1_1,85969,207.36 x 138.24,droute,28.24,0.0,10.22,0,0,,,,60.4,"release run: make signoff from an empty build folder on 2e7669d (fast-forwarded to e3fbe38 at 17:30, keys unchanged), synthesis 83,253 cells, 606 delay buffers; route-stage estimate +28.24/+10.22 ps; droute 29,300 to 0 violations, 651,363 um"
+59,13_release_1_1,86084,207.36 x 138.24,eco,11.55,0.0,8.40,,0,11135,,2.1,46.3,"timing ECO: -43.30 ps before; rounds re-read -7.44 then +10.91 ps; 115 added, 405 resized, 36 moved; 426 changed and 11,725 M2-pin nets routed at the first attempt (26.5 min); routed +4.21 ps, closing round 1 swap +11.55/+21.38/+8.40 ps; spread 47.3 ps"
+60,13_release_1_1,86084,207.36 x 138.24,signoff,11.5,0.0,8.40,0,0,11135,,2.1,20.8,"frozen block's sign-off in make signoff beside the kit ECO: SIGNOFF PASS, 27 passed (lock not applicable outside the workspace); setup SS +11.5 ps, hold +21.4/+20.4/+8.4 ps; IR 2.42%; 77.7 mW"
+61,13_release_1_1,87689,207.36 x 138.24,eco,13.53,0.0,9.78,,0,11250,,1.9,57.0,"kit ECO: start -10.30 ps (cost 21.9 ps); 1,780 banned replaced; rounds re-read -10.49 then +15.89 ps, prerouted +10.68 ps; 7,413 changed and 10,833 M2-pin nets routed at the first attempt (39 min); +13.53/+31.77/+9.78 ps, no closing swap, no second round; kept 99.69%; spread 49.3 ps"
+62,13_release_1_1,87689,207.36 x 138.24,signoff,13.5,0.0,9.78,0,0,11250,,1.9,16.8,"kit ECO's sign-off in make signoff beside its views: SIGNOFF PASS, 28 passed (lock not applicable outside the workspace); goal 0.31% moved or removed; own checks pass"
+63,13_release_1_1,86084,207.36 x 138.24,signoff,11.5,0.0,8.40,0,0,11135,,2.1,21.0,"signoff run --release on the frozen block from the workspace before its runs/signoff.csv held the release figures: SIGNOFF FAIL on record alone (wire length against the development build's), 28 passed"
+64,13_release_1_1,86084,207.36 x 138.24,signoff,11.5,0.0,8.40,0,0,11135,,2.1,19.0,"signoff run --release on the frozen block with the release run's runs/signoff.csv: SIGNOFF PASS, 29 passed, lock compared"
+65,13_release_1_1,87689,207.36 x 138.24,signoff,13.5,0.0,9.78,0,0,11250,,1.9,19.0,"signoff run --release on the kit ECO beside run 64: SIGNOFF PASS, 30 passed, lock compared"

@@ -16,114 +16,101 @@ design review in [doc/design_review.rst](doc/design_review.rst).
 
 ![Units and macros](runs/units.png)
 
-The picture shows the block signed off in release 1.0 (run 43): the ten
-macros in grey, the standard cells coloured by unit (input stage orange, PE
-arrays 0 to 3 blue and 4 to 7 cyan, partial sums magenta, sequencer and
-crossbar grey, metrics and sort green, traceback yellow, registers violet)
-and the signal pins in red. The routed layout of the latest build's timing
-ECO database (run 51) is in runs/routed_layout.png.
+The picture shows the release 1.1 block (run 59): the ten macros in grey,
+the standard cells coloured by unit (input stage orange, PE arrays 0 to 3
+blue and 4 to 7 cyan, partial sums magenta, sequencer and crossbar grey,
+metrics and sort green, traceback yellow, registers violet) and the signal
+pins in red. Its routed layout is in runs/routed_layout.png.
 
-**Both databases are signed off by the command in the latest build, and
-every own check passes; that build is a development build, not yet the
-release run of release 1.1.** The build (runs 50 to 54 in
-runs/12_closing_rounds.rst) began from an empty build folder on commit
-d0965b4: `make repair` and `make droute`, then `make signoff`. The kit ECO's
-route read flow/eco_route.py as changed after `make signoff` had started (a
-check that takes out, before the first attempt, the routed nets that the
-router cannot keep; commits 08a9ec3 and after), and the kit ECO's views and
-sign-off were run by hand after the stopped `make signoff` had begun to
-build the kit ECO again for those changed scripts. The frozen block's
-sign-off (run 52) said SIGNOFF PASS; the kit-update ECO's sign-off (run 54)
-said SIGNOFF PASS after its pending list was emptied (run 55; run 54 failed only on the stale pending row of release 1.0). `signoff run --release` passes on both: the frozen block (run 56, 29 checks passed) and the kit ECO (run 57, 30 checks passed).
+**Release 1.1: both databases say SIGNOFF PASS, and every own check
+passes.** The release run (runs 58 to 65 in runs/13_release_1_1.rst) was a
+single `make signoff` from an empty build folder. It started on commit
+2e7669d and ran for 3 hours 9 minutes. Its clone was fast-forwarded to
+e3fbe38 during detailed routing, a commit that adds tests and documents and
+leaves every stage key as it was. The frozen block's sign-off (run 60) and
+the kit-update ECO's (run 62) said SIGNOFF PASS. `signoff run --release`
+says SIGNOFF PASS on both, with the lock compared: the frozen block in run 64
+(29 checks passed) and the kit ECO in run 65 (30 checks passed).
 
-| Target | Specification | Frozen block (runs 51, 52) | Kit-update ECO (runs 53, 54) |
+| Target | Specification | Frozen block (runs 59, 60) | Kit-update ECO (runs 61, 62) |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 28 checks passed (run 52) | SIGNOFF PASS, 29 checks passed (run 55) |
-| Core clock | 800 MHz at SS, 5% OCV | func setup SS +22.2 ps, TT +283.5 ps, FF +407.4 ps | func setup SS +19.3 ps, TT +261.7 ps, FF +380.4 ps |
-| Hold | met at FF and SS | func and shift SS +21.6 ps, TT +16.8 ps, FF +10.2 ps | func and shift SS +22.1 ps, TT +20.2 ps, FF +10.0 ps |
-| Shift mode | 100 MHz | setup +1,509 ps at SS (outputs), +4,990 ps (registers) | setup +1,483 ps at SS (outputs), +4,977 ps (registers) |
-| Slew and capacitance | Liberty limits (320 ps, 23.04 fF) | none over; worst 295.7 ps (SS), 19.5 fF (FF) | none over; worst 305.1 ps (SS), 20.5 fF (FF) |
-| Decode time, N = 512 | at most 2,400 cycles | 2,400 on the worst mask at U_max | as frozen (RTL unchanged) |
-| Testbench | self-checking, bit-exact with the model | 15 of 15 bench items; gatesim passes on both netlists from every start | bench as frozen; gatesim passes on the ECO netlist |
-| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason | as frozen |
-| Mutants | 26 of 30, 14 of 20 | 27 of 30 (90%), 16 of 20 (80%) | as frozen |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS, 27 checks passed (run 60) | SIGNOFF PASS, 28 checks passed (run 62) |
+| Core clock | 800 MHz at SS, 5% OCV | func setup SS +11.5 ps; registers TT +282.8 ps, FF +406.3 ps; desc_ready TT +136.5 ps, FF +183.6 ps | func setup SS +13.5 ps; registers TT +287.6 ps, FF +411.0 ps; desc_ready TT +137.3 ps, FF +186.3 ps |
+| Hold | met at FF and SS | func and shift SS +21.4 ps, TT +20.4 ps, FF +8.4 ps | func and shift SS +31.7 ps, TT +21.3 ps, FF +9.8 ps |
+| Shift mode | 100 MHz | setup +1,514 ps at SS (outputs), +4,955 ps (registers) | setup +1,506 ps at SS (outputs), +4,938 ps (registers) |
+| Slew and capacitance | Liberty limits (320 ps, 23.04 fF) | none over; worst 317.6 ps (FF), 18.2 fF (FF) | none over; worst 301.1 ps (SS), 18.4 fF (FF) |
+| Decode time, N = 512 | at most 2,400 cycles | 2,400 on the worst mask at U_max | 2,400 |
+| Testbench | self-checking, bit-exact with the model | 16 of 16 bench items (twelve runs); gatesim passes from every start | the same on the ECO netlist |
+| Coverage | 90% of lines and branches | 100% of lines and branches, one exclusion with its reason | the same |
+| Mutants | 26 of 30, 14 of 20 | 27 of 30 (90%), 16 of 20 (80%) | the same |
 | Equivalence | final netlist against synthesis and RTL | equiv and rtl pass | equiv and rtl pass |
-| Routing | M1 to M7, supplies on M8 and M9 | 0 router violations, 667,533 um of wire | 0 router violations, 671,224 um of wire |
-| DRC, LVS | clean | 0 markers outside the stock rules (66 of 330 windows), LVS passes | 0 markers outside the stock rules (66 of 330 windows), LVS passes |
-| Power (estimate) | from the bench's workload | 77.8 mW at TT, 66.8 mW of it the SRAMs' stated power | 78.0 mW at TT, 66.8 mW of it the SRAMs' stated power |
-| Static IR drop (estimate) | at most 3% per rail | VDD 2.43%, VSS 1.36% | VDD 2.43%, VSS 1.37% |
+| Routing | M1 to M7, supplies on M8 and M9 | 0 router violations, 652,188 um of wire | 0 router violations, 655,827 um of wire |
+| DRC, LVS | clean | 0 markers outside the stock rules (66 of 330 windows), LVS passes | the same |
+| Power (estimate) | from the bench's workload | 77.7 mW at TT, 66.8 mW of it the SRAMs' stated power | 77.9 mW at TT, 66.8 mW of it the SRAMs' stated power |
+| Static IR drop (estimate) | at most 3% per rail | VDD 2.42%, VSS 1.36% | VDD 2.42%, VSS 1.36% |
 | Outline | 1.5:1, die at most 30,500 um2 | die 213.84 x 142.56 um (30,485 um2), core 207.36 x 138.24 um | same outline |
-| Starting utilization | 48% | 48.4% with ABC's buffers counted, 46.1% for the placed cells alone (CI at 088aea9) | - |
-| SLVT share | at most 32% of cells | 2.8% (2,453 of 86,593), own check | 2.4% (2,155 of 88,133), from the closing round's count |
-| Placed cells | plan 90,000 (first estimate 50,000) | 86,593 (0.96 of the plan; own check, 81,000 to 99,000) | 88,133 |
-| Clock skew | registers within 60 ps, SRAM pins within 50 ps of their mean | 53.1 ps and 29.3 ps, own check on the ECO database (52.9 ps routed, before the ECO); sign-off's skew figure 53.1 ps, port skew 26.0 ps | 54.3 ps and 29.5 ps, own check on the kit ECO database; sign-off's skew figure 54.3 ps, port skew 26.7 ps |
-| Scan | ten chains, eight on core_clk and two on hclk | 6,598 flops in ten chains, each flushed on the ECO netlist | flops and chains unchanged (registers keep their masters) |
-| Reset | no control output unknown after reset | met in a four-state Icarus run | as frozen |
-| Kit ECO: banned cells left | none | - | 0 of 88,133 standard cells (2,011 replaced), eco/check_eco.py |
-| Kit ECO: cells kept in place | at least 95% | - | 99.72% (86,350 of 86,593; 243 moved, 0 removed), eco/check_eco.py; sign-off's goal on its own counts: 0.28% moved or removed (at most 5%) |
+| Starting utilization | 48% | 48.2% with synthesis's buffers counted, 45.9% for the placed cells and macros alone | - |
+| SLVT share | at most 32% of cells | 2.1% (1,826 of 86,084), own check | 1.9% (1,680 of 87,689), own check |
+| Placed cells | plan 90,000 (first estimate 50,000) | 86,084 (0.96 of the plan; own check, 81,000 to 99,000) | 87,689 (0.97 of the plan) |
+| Clock skew | registers within 60 ps, SRAM pins within 50 ps of their mean | 47.3 ps and 29.7 ps, own check; sign-off's skew figure 47.3 ps, port skew 22.5 ps | 49.3 ps and 29.9 ps, own check; sign-off's skew figure 49.3 ps, port skew 22.9 ps |
+| Scan | ten chains, eight on core_clk and two on hclk | 6,599 flops in ten chains, each flushed on the ECO netlist | registers keep their masters; chains not flushed separately |
+| Reset | no control output unknown after reset | met in a four-state Icarus run | RTL as frozen |
+| Kit ECO: banned cells left | none | - | 0 of 87,689 standard cells (1,780 replaced), eco/check_eco.py |
+| Kit ECO: cells kept in place | at least 95% | - | 99.69% (85,819 of 86,084; 265 moved, 0 removed), eco/check_eco.py; sign-off's goal on its own counts: 0.31% moved or removed (at most 5%) |
 
-Figures of the frozen column are sign-off's (run 52, runs/signoff.csv) unless
-an own check is named. The kit-update column is the ECO's sign-off with the
-updated extraction rules (run 54, signoff/itchen_pdec_eco.toml) and our own
-ECO checks (eco/check_eco.py, scripts/check_clocks.tcl). Power and IR drop
-are estimates, as sign-off notes: the SRAMs' power is only what their
-Liberty states. The slack of a path into or out of an SRAM is an estimate
-too, since their timing views are typical only (derated by 10% at every
-corner); the worst setup and hold paths in the table touch no SRAM.
+Figures are sign-off's (runs 60 and 62, runs/signoff.csv) unless an own check
+is named. The kit-update column is the ECO's sign-off with the updated
+extraction rules (signoff/itchen_pdec_eco.toml) and our own ECO checks
+(eco/check_eco.py, scripts/check_clocks.tcl). At TT and FF the output budget
+of desc_ready binds before any register path. Power and IR drop are
+estimates, as sign-off notes: the SRAMs' power is only what their Liberty
+states. The slack of a path into or out of an SRAM is an estimate too, since
+their timing views are typical only (derated by 10% at every corner). The
+worst hold path at FF ends at the commit memory's ren_in pin on both
+databases (+8.4 and +9.8 ps), and the worst setup paths at SS touch no SRAM.
 
 `PES_PER_PATH` is 4 because it is the only value that meets the 2,400-cycle
 bound. At 2 the tree alone costs 2,368 cycles, while the PEs are only about an
 eighth of the cells. The requirements' first estimate was 50,000 placed
-cells. Synthesis gives 83,977 cells, and the specification's Size section
+cells. Synthesis gives 83,253 cells by sign-off's count, and the specification's Size section
 derives the plan of 90,000 from it unit by unit. Our own cell-count check
 holds the placed count to that plan within 10%, either way.
 
-### What changed since release 1.0
-
-- The leaf balancing's window is 20 ps (30 before): the routed tree reads
-  52.9 ps, and both ECOs end within 60 ps (53.1 and 54.3 ps). The ECOs keep
-  every register's master.
-- The setup rounds estimate every changed net when they read the extracted
-  wires again, and a round that ends worse than the best is taken back. The
-  state that went to routing read +23.73 ps in the timing ECO and the routed
-  result +22.20 ps; in the kit ECO's first round one rerouted net (70 loads,
-  7.4 kohm to its farthest load against 4.0 kohm before) took the routed
-  result to -29.97 ps while the re-read said +21.04 ps.
-- Each ECO ends with a closing round of Vt swaps on its own extraction, which
-  moves no wire: it took the kit ECO's first round from -29.97 to +11.86 ps
-  with five swaps.
-- DRT-1231: the failing pins all have an M2 shape (the scan flops' D, SI and
-  SE), joined by a kept wire away from their access points. The ECO now
-  routes every net that touches such a shape afresh; the kit ECO's second
-  round routed so at its first attempt.
-- The kit update bans A2O1A1I and O2A1O1I as well (151 cells); the kit ECO's
-  sign-off has a goal on the cells that its [frozen] comparison counts as
-  moved or removed; the kit ECO's views run beside its sign-off.
-
 ### Open items
 
-- Release 1.1 needs its release run: one uninterrupted `make signoff` from
-  an empty build folder on the final commit. The build above was started in
-  three commands and its kit ECO ran scripts that changed while it ran.
-- flow/reroute_nets.py (the nets that touch a pin's M2 shape are routed
-  afresh) has run in the kit ECO's second round only; in the timing ECO it
-  has run as a trial route alone (first attempt, 5.2 ps less setup than the
-  route that kept those wires).
 - signoff/pending is empty: nothing that the command or our own checks
-  measure is open on this build.
+  measure is open on release 1.1.
+- The bench is at sign-off's limit of twelve runs, so a new test must extend
+  an existing run.
 - The surviving mutants and the reasons no test at the ports reaches them are
   in runs/08_mutant_survivors.rst.
 
+## Release 1.1
+
+This note marks release 1.1. Its layout is the release run on 2e7669d and
+e3fbe38 above. It changes three things in the RTL of release 1.0,
+each a fault at the ports (R20 to R22 in the design review):
+
+- a fully unfrozen sub-code (U_s = 64) now gets its CRC check;
+- a decoded frame waiting for the traceback is handed over while the next
+  frame's first commit is held, so a slow sink no longer stops the block;
+- the register file starts an idle round trip only when none is open, so a
+  core reset no longer clears STATUS.IDLE.
+
+The block was laid out again from that RTL by the flow, and the kit-update
+ECO was run on the result. No functional ECO or metal-change patch was
+needed. Against release 1.0's last build, the leaf window is 20 ps, each
+ECO ends with a closing round of Vt swaps on its own extraction, the ECOs
+route the nets that touch a pin's M2 shape afresh, and A2O1A1I and O2A1O1I
+are banned as well. Both ECOs routed at their first attempt in this run.
+
 ## Release 1.0
 
-This note marks release 1.0; the release run was started from an empty build
-folder in one session on commit 7138d03 (synthesis to detailed routing) and
-went on with the ECO scripts of commit 4a2ed34 and the kit-ECO round of
-commit 8930d08 (runs 41 to 49 in runs/11_release.rst). Its frozen block said
-SIGNOFF PASS (run 45) and its kit-update ECO SIGNOFF OPEN, setup at SS short
-by 3.4 ps (run 49); our own clock check read the core_clk spread at 60.1 ps
-against 60 ps. Both items are closed in the development build above; release
-1.1 waits for one uninterrupted `make signoff` on its commit.
+Release 1.0 was started from an empty build folder on commit 7138d03
+(synthesis to detailed routing) and went on with the ECO scripts of commit
+4a2ed34 and the kit-ECO round of commit 8930d08 (runs 41 to 49 in
+runs/11_release.rst). Its frozen block said SIGNOFF PASS (run 45) and its
+kit-update ECO SIGNOFF OPEN, setup at SS short by 3.4 ps (run 49).
 
 ## Repository
 
