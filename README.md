@@ -28,7 +28,8 @@ single `make signoff` from an empty build folder. It started on commit
 2e7669d and ran for 3 hours 9 minutes. Its clone was fast-forwarded to
 e3fbe38 during detailed routing, a commit that adds tests and documents and
 leaves every stage key as it was. The frozen block's sign-off (run 60) and
-the kit-update ECO's (run 62) said SIGNOFF PASS. `signoff run --release`
+the kit-update ECO's (run 62) said SIGNOFF PASS, with the lock not
+applicable in that clone. `signoff run --release`
 says SIGNOFF PASS on both, with the lock compared: the frozen block in run 64
 (29 checks passed) and the kit ECO in run 65 (30 checks passed).
 
@@ -99,7 +100,7 @@ each a fault at the ports (R20 to R22 in the design review):
 
 The block was laid out again from that RTL by the flow, and the kit-update
 ECO was run on the result. No functional ECO or metal-change patch was
-needed. Against release 1.0's last build, the leaf window is 20 ps, each
+needed. Since release 1.0, the clock tree's leaf window is 20 ps, each
 ECO ends with a closing round of Vt swaps on its own extraction, the ECOs
 route the nets that touch a pin's M2 shape afresh, and A2O1A1I and O2A1O1I
 are banned as well. Both ECOs routed at their first attempt in this run.
@@ -148,7 +149,8 @@ on the placed database and holds it to the floorplan targets with
 scripts/check_floorplan.py. The goals are judged only by the whole run, since
 the outline's goal needs the layout. CI took 20 minutes on 6 threads and 22
 on 4, 34 minutes niced beside routing runs (38ed3c5), and 9 minutes niced
-beside the release build on 14 threads (7138d03).
+beside the release build on 14 threads (7138d03), and 9 minutes alone with
+an empty HOME (413fdbb).
 
 The whole block is built and judged by:
 
